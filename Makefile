@@ -15,7 +15,7 @@ MODES := FULL HALF SHIFT
 export FLOW_HOME THREADS NUM_STREAMS
 
 .PHONY: all synth floorplan pdn place scan cts route final views flow-ci check-floorplan check-floorplan-bad \
-        scan-sim equivalence clock-report timing pictures early signoff model ci FORCE
+        scan-sim equivalence clock-report timing pictures early signoff model ci handoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -184,6 +184,12 @@ signoff: final
 
 model:
 	$(MAKE) -C formal model
+
+# HAND-OFF VIEWS
+# GDS, netlists, SPEF, SDC and LEF, then the Liberty views, each with its check.
+-include $(wildcard flow/handoff/*.mk)
+
+handoff: handoff-layout handoff-timing
 
 FORCE:
 

@@ -2,10 +2,13 @@ include = "signoff/dundalk_dma.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"                 # another layout folder: -D layout=DIR
+
 [files]
 synth = "build/synth/dundalk_dma.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
