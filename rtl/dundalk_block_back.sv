@@ -280,10 +280,25 @@ module dundalk_block_back
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst)
-    job_push |-> job_room);
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random level, so the checks stay off until rst has been seen high.
+  // The flag is sampled in the antecedent, because disable iff takes current values, which a simulator may
+  // already have updated at the edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   assert property (@(posedge clk) disable iff (rst)
-    returning |-> active);
+    reset_seen && job_push |-> job_room);
+
+  assert property (@(posedge clk) disable iff (rst)
+    reset_seen && returning |-> active);
+`endif
 
 endmodule

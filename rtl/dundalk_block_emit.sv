@@ -207,11 +207,26 @@ module dundalk_block_emit
   end
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random level, so the checks stay off until rst has been seen high.
+  // The flag is sampled in the antecedent, because disable iff takes current values, which a simulator may
+  // already have updated at the edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (rst)
-    item_valid |-> !spare_valid);
+    reset_seen && item_valid |-> !spare_valid);
 
   // The next block starts right after the table and trailer of the one that closes.
   assert property (@(posedge clk) disable iff (rst)
-    head_valid && head.close && head.beat |-> head.first && head.pos == {head.close_pos + 27'd2, 1'b0});
+    reset_seen && head_valid && head.close && head.beat |-> head.first && head.pos == {head.close_pos + 27'd2, 1'b0});
+`endif
 
 endmodule

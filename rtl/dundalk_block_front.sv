@@ -725,10 +725,25 @@ module dundalk_block_front
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst)
-    f2_valid && f2_kind == ITEM_BEAT && f2_first && !f2_badtid |-> !st.frag_open);
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random level, so the checks stay off until rst has been seen high.
+  // The flag is sampled in the antecedent, because disable iff takes current values, which a simulator may
+  // already have updated at the edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   assert property (@(posedge clk) disable iff (rst)
-    job_done |-> unread[job_done_stream] != 3'd0);
+    reset_seen && f2_valid && f2_kind == ITEM_BEAT && f2_first && !f2_badtid |-> !st.frag_open);
+
+  assert property (@(posedge clk) disable iff (rst)
+    reset_seen && job_done |-> unread[job_done_stream] != 3'd0);
+`endif
 
 endmodule

@@ -626,19 +626,34 @@ module dundalk_realign
   assign rl_close_info = head_info;
 
   // INVARIANTS
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random level, so the checks stay off until rst has been seen high.
+  // The flag is sampled in the antecedent, because disable iff takes current values, which a simulator may
+  // already have updated at the edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A first beat of an open block joins the residue in its own beat, never a later one.
   assert property (@(posedge clk) disable iff (rst)
-    s3_valid && s3_kind == CMD_DATA && s3_first && s3_residue |-> s3_beat == s3_cursor);
+    reset_seen && s3_valid && s3_kind == CMD_DATA && s3_first && s3_residue |-> s3_beat == s3_cursor);
 
   // The table beat follows the flushed residue directly.
   assert property (@(posedge clk) disable iff (rst)
-    s3_valid && s3_closing |-> s3_table == s3_cursor + 27'(s3_residue));
+    reset_seen && s3_valid && s3_closing |-> s3_table == s3_cursor + 27'(s3_residue));
 
   // A beat of the next block never merges with the residue of the closed one.
   assert property (@(posedge clk) disable iff (rst)
-    s1_valid && s1_kind == CMD_CLOSE_DATA |-> s1_first && s1_pos[4] == 1'b0);
+    reset_seen && s1_valid && s1_kind == CMD_CLOSE_DATA |-> s1_first && s1_pos[4] == 1'b0);
 
   assert property (@(posedge clk) disable iff (rst)
-    adm_valid |-> adm_stream < SW'(S));
+    reset_seen && adm_valid |-> adm_stream < SW'(S));
+`endif
 
 endmodule

@@ -546,8 +546,20 @@ module dundalk_sbuf
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random level, so the checks stay off until rst has been seen high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       if (rd_en) begin
         assert (readable[rd_slot]) else $error("slot %0d read with pending writes", rd_slot);
       end
@@ -563,5 +575,6 @@ module dundalk_sbuf
       end
     end
   end
+`endif
 
 endmodule

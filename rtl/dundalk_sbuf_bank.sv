@@ -79,10 +79,24 @@ module dundalk_sbuf_bank #(
   // The select is a flop so that the read data path is the macro, one AND-OR level and wire.
   assign rd_data = ram_rdata & {256{read_q}};
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random level, so the checks stay off until rst has been seen high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && wr_valid) begin
+    if (reset_seen && !rst && wr_valid) begin
       assert (room) else $error("stream buffer bank queue overflow");
     end
   end
+`endif
 
 endmodule

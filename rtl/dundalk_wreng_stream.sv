@@ -274,11 +274,25 @@ module dundalk_wreng_stream
   assign evt_pulse = evt_pulse_q;
   assign wr_ptr = wr_ptr_q;
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random level, so the checks stay off until rst has been seen high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && grant_data && !tiny) begin
+    if (reset_seen && !rst && grant_data && !tiny) begin
       assert (head_group == base_q || head_group == ((base_q + 2'd1) & GROUP_MASK))
         else $error("head page outside the descriptor window");
     end
   end
+`endif
 
 endmodule
