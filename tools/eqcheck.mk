@@ -19,7 +19,7 @@ equivalence_libraries = \
 # with its inputs one folder below. Only its exit 0 is a proof.
 define equivalence_run
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS) ref --top dundalk_dma $(addprefix --lib ,$(equivalence_libraries)) -G NUM_STREAMS=$(NUM_STREAMS) \
+	$(SYNTHESIS) ref --top dundalk_dma $(addprefix --lib ,$(equivalence_libraries)) -G NUM_STREAMS=$(NUM_STREAMS) -D SYNTHESIS \
 	    --remove-port scan_out --threads $(THREADS) --findings $(EQUIVALENCE_DIR)/in/findings.txt \
 	    -o $(EQUIVALENCE_DIR)/in/ref.v -f rtl/files.f > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
