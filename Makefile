@@ -14,7 +14,7 @@ MODES := FULL HALF SHIFT
 
 export FLOW_HOME THREADS NUM_STREAMS
 
-.PHONY: all synth floorplan pdn place scan cts route final views flow-ci check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan pdn place scan cts route eco final views flow-ci check-floorplan check-floorplan-bad \
         scan-sim equivalence clock-report timing pictures early signoff model ci handoff FORCE
 .DELETE_ON_ERROR:
 
@@ -54,6 +54,7 @@ place: $(LAYOUT_DIR)/3_place.odb
 scan: $(LAYOUT_DIR)/3b_scan.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/6_eco.odb
 
 $(LAYOUT_DIR)/1_floorplan.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) $(NETLIST) flow/floorplan.tcl flow/lib/scan.tcl flow/lib/ports.tcl,LIBRARIES FLOORPLAN)
@@ -68,10 +69,13 @@ $(LAYOUT_DIR)/3b_scan.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/scan.tcl flow/lib/scan.tcl,LIBRARIES PLACEMENT SCAN)
 
 $(LAYOUT_DIR)/4_cts.sum: FORCE
-	$(call sums,$(LAYOUT_COMMON) flow/cts.tcl flow/lib/clock.tcl,LIBRARIES PLACEMENT CLOCK_TREE)
+	$(call sums,$(LAYOUT_COMMON) flow/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl,LIBRARIES PLACEMENT SCAN CLOCK_TREE)
 
 $(LAYOUT_DIR)/5_route.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/route.tcl,LIBRARIES PLACEMENT ROUTING)
+
+$(LAYOUT_DIR)/6_eco.sum: FORCE
+	$(call sums,$(LAYOUT_COMMON) flow/eco.tcl $(sort $(wildcard flow/eco/*.tcl)),LIBRARIES PLACEMENT ROUTING)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sum $(NETLIST)
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sum $(LAYOUT_DIR)/1_floorplan.odb
@@ -79,6 +83,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sum $(LAYOUT_DIR)/2_pdn.odb
 $(LAYOUT_DIR)/3b_scan.odb: $(LAYOUT_DIR)/3b_scan.sum $(LAYOUT_DIR)/3_place.odb
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sum $(LAYOUT_DIR)/3b_scan.odb
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sum $(LAYOUT_DIR)/4_cts.odb
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sum $(LAYOUT_DIR)/5_route.odb
 
 $(LAYOUT_DIR)/%.odb:
 	$(layout_run) flow/$(word 2,$(subst _, ,$*)).tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*.log; exit 1; }
@@ -87,7 +92,7 @@ $(LAYOUT_DIR)/%.odb:
 # FINAL LAYOUT AND VIEWS
 final: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/5_route.odb flow/final.tcl
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/6_eco.odb flow/final.tcl
 	$(layout_run) flow/final.tcl > $(LAYOUT_DIR)/final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/final.log; exit 1; }
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
@@ -114,21 +119,34 @@ clock-report: $(LAYOUT_DIR)/final.def
 	  grep '^CLOCK' $(LAYOUT_DIR)/clock_$$mode.log || status=1; \
 	done; exit $$status
 
+# The report must fail on a copy of the final layout in which one core
+# register's clock passes eight delay cells.
+clock-report-bad: $(LAYOUT_DIR)/final.def
+	mkdir -p $(CHECKS_DIR)
+	DAMAGED_ODB=$(CHECKS_DIR)/clock_damaged.odb $(layout_run) tests/cases/delay_clock_leaf.tcl > $(CHECKS_DIR)/clock_damage.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/clock_damage.log; exit 1; }
+	grep '^DELAYED' $(CHECKS_DIR)/clock_damage.log
+	if LAYOUT_DIR=$(CHECKS_DIR) CLOCK_STAGE=clock_damaged CLOCK_MODE=FULL $(layout_run) scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock_bad.log 2>&1; then \
+	  grep '^CLOCK' $(CHECKS_DIR)/clock_bad.log; echo "the clock report passed a tree with a delayed leaf"; exit 1; \
+	fi
+	grep '^CLOCK FULL  core .*skew over' $(CHECKS_DIR)/clock_bad.log
+
 pictures: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/final.def
 	for stage in 3_place 4_cts final; do PICTURE_STAGE=$$stage $(picture_run) flow/picture.tcl > $(LAYOUT_DIR)/picture_$$stage.log 2>&1 || exit 1; done
 
 # FLOORPLAN AND SCAN RULES
-check-floorplan: $(LAYOUT_DIR)/3b_scan.odb
+check-floorplan: $(LAYOUT_DIR)/4_cts.odb
 	$(layout_run) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || { cat $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
 	@grep '^CHECK' $(LAYOUT_DIR)/check_floorplan.log
 
-# The check must fail on a copy of the placed design with one stream-buffer
-# bank mirrored and the first request data pin moved to the west edge, and
-# fail on those two rules.
-check-floorplan-bad: $(LAYOUT_DIR)/3b_scan.odb
+# The check must fail on a copy of the design with one stream-buffer bank
+# mirrored and the first request data pin moved to the west edge, and fail on
+# those two rules.
+check-floorplan-bad: $(LAYOUT_DIR)/4_cts.odb
 	awk '/fakeram7_64x256 \+ FIXED/ && !bank {sub(/\) N ;/, ") FN ;"); bank = 1} \
 	     /^ *- pcie_rq_tdata\[0\] \+ NET/ {pin = 1} pin && /(PLACED|FIXED) \(/ {sub(/\( [0-9]+ /, "( 0 "); pin = 0} 1' \
-	    $(LAYOUT_DIR)/3b_scan.def > $(LAYOUT_DIR)/damaged.def
+	    $(LAYOUT_DIR)/4_cts.def > $(LAYOUT_DIR)/damaged.def
 	if CHECK_DEF=$(LAYOUT_DIR)/damaged.def $(layout_run) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "the floorplan check passed the damaged design"; exit 1; \
 	fi
@@ -139,12 +157,14 @@ check-floorplan-bad: $(LAYOUT_DIR)/3b_scan.odb
 # SCAN SHIFT SIMULATION
 # The kit's cell models carry RVT names only, so copies renamed for the LVT
 # and SLVT cells are made in the build folder. The functional clocks are
-# parked low in one run and high in the other.
+# parked low in one run and high in the other. The chains are those of the
+# clock tree stage, stitched again by leaf.
 SCAN_DIR := build/scan
-SCAN_NETLIST ?= $(LAYOUT_DIR)/3b_scan.v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/4_cts.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/4_cts_chains.rpt
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-scan-sim: $(LAYOUT_DIR)/3b_scan.odb tests/cases/scan_shift_tb.sv
+scan-sim: $(LAYOUT_DIR)/4_cts.odb tests/cases/scan_shift_tb.sv
 	mkdir -p $(SCAN_DIR)
 	for vt in L SL; do \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v > $(SCAN_DIR)/cells_$$vt.v || exit 1; \
@@ -152,21 +172,21 @@ scan-sim: $(LAYOUT_DIR)/3b_scan.odb tests/cases/scan_shift_tb.sv
 	printf '%s\n' $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v $(wildcard rtl/models/fake*.sv) $(SCAN_NETLIST) \
 	    tests/cases/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	for park in 0 1; do \
-	  $(call netlist_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,+chains=$(LAYOUT_DIR)/3b_scan_chains.rpt +park=$$park) \
+	  $(call netlist_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,+chains=$(SCAN_CHAINS) +park=$$park) \
 	      > $(SCAN_DIR)/shift_park$$park.log 2>&1 || { grep -v 'errors 0$$' $(SCAN_DIR)/shift_park$$park.log | tail -20; exit 1; }; \
 	  grep '^SCAN shift' $(SCAN_DIR)/shift_park$$park.log || exit 1; \
 	done
 
 # EQUIVALENCE
-# The placed and stitched netlist, the last of the CI flow, against the RTL.
-equivalence: $(LAYOUT_DIR)/3b_scan.odb
-	$(call equivalence_run,$(LAYOUT_DIR)/3b_scan.v,$(SYNTH_DIR)/stages)
+# The netlist of the clock tree stage, the last of the CI flow, against the
+# RTL.
+equivalence: $(LAYOUT_DIR)/4_cts.odb
+	$(call equivalence_run,$(LAYOUT_DIR)/4_cts.v,$(SYNTH_DIR)/stages)
 
 # CONTINUOUS INTEGRATION
-# The flow through placement and scan stitching, the floorplan and scan
-# rules, the chains, equivalence, and the early sign-off checks on the
-# placed design.
-flow-ci: scan check-floorplan check-floorplan-bad scan-sim equivalence early
+# The flow through the clock tree, the floorplan and scan rules, the chains,
+# equivalence, and the early sign-off checks on the placed design.
+flow-ci: cts check-floorplan check-floorplan-bad scan-sim equivalence early
 
 early: $(LAYOUT_DIR)/3b_scan.odb
 	signoff run signoff/dundalk_dma.toml -j $(THREADS) --early $(LAYOUT_DIR)/3b_scan.def --out build/signoff_early
@@ -204,9 +224,9 @@ GATE_STAGE := $(if $(filter $(LAYOUT_DIR)/final.v,$(GATE_NETLIST)),$(LAYOUT_DIR)
 GATE_CELLS := $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) \
               $(CELL_MODELS)/empty.v $(wildcard rtl/models/fake*.sv)
 
-.PHONY: own-checks xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad
+.PHONY: own-checks clock-report-bad xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad
 
-own-checks: xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad scan-sim clock-report check-floorplan
+own-checks: xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad scan-sim clock-report clock-report-bad check-floorplan
 
 # LVT and SLVT copies of the kit's RVT cell models, as for the scan simulation.
 $(CHECKS_DIR)/cells_%.v:

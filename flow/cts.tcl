@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 read_stage 3b_scan
 set_routing_layers -signal $signal_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -81,6 +82,17 @@ foreach {iterm net_name} [concat {*}$macro_clocks] {
     puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $net, $level levels above the leaves"
 }
 set_dont_touch [get_cells $macro_buffers]
+
+# SCAN CHAINS BY LEAF
+# Chains stitched by place before the tree changed leaf on most links, and
+# the leaves' skew then put 8,299 hold buffers on them. They are stitched
+# again so that the flops of one leaf follow each other.
+estimate_parasitics -placement
+set chain_report [restitch_by_leaf $block $scan_chains $scan_first_stages]
+set fh [open $layout_dir/4_cts_chains.rpt w]
+puts $fh "chain tree                   length  first  last"
+puts $fh [join $chain_report \n]
+close $fh
 
 # SCAN LEG BALANCE
 # In SHIFT every tree runs from scan_clk, so a path from one tree into another
@@ -178,3 +190,4 @@ detailed_placement
 check_placement
 
 write_stage 4_cts
+write_verilog $layout_dir/4_cts.v

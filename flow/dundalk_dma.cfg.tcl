@@ -56,6 +56,7 @@ set scan_balance 0.10               ;# longest chain at most this much over the 
 set scan_first_stages {*.stage1_q*} ;# synchronizer first stages, never the end of a chain
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx4_ASAP7_75t_L
+set scan_leaf_window 16             ;# leaves looked ahead when chains are stitched again by leaf
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 5_route
+read_stage 6_eco
 
 # SUPPLIES
 global_connect

@@ -73,11 +73,12 @@ foreach {group count} $groups {
 }
 set chains [lmap entry [lsort -integer -index 0 $chains] {lindex $entry 1}]
 
-# SCAN ENABLE
-# The enable has no port buffer, since the port is under case analysis.
+# SCAN ENABLE AND MODE
+# Neither port gets a port buffer, since both are under case analysis.
 set enable_buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $scan_port_buffer -net scan_en \
     -buffer_name scan_en_port -net_name scan_en_tree]]]
 set enable [[$enable_buffer findITerm Y] getNet]
+insert_buffer -buffer_cell $scan_port_buffer -net scan_mode -buffer_name scan_mode_port -net_name scan_mode_tree
 
 # STITCHING
 set latch_master [$db findMaster $lockup_latch]

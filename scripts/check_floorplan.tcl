@@ -1,12 +1,13 @@
 source flow/setup.tcl
 source flow/lib/scan.tcl
 
-# The placed and stitched stage, or a DEF given in CHECK_DEF.
+# The clock tree stage, another stage given in CHECK_STAGE, or a DEF given in
+# CHECK_DEF.
 if {[info exists ::env(CHECK_DEF)]} {
     read_def $::env(CHECK_DEF)
     read_sdc $main_sdc
 } else {
-    read_stage 3b_scan
+    read_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_cts"}]
 }
 
 set block [ord::get_db_block]
