@@ -16,12 +16,17 @@ set ::clock_tree_built 1
 read_sdc [dict get $mode_sdc $mode]
 set_propagated_clock [all_clocks]
 
-# A routed stage is measured on the wires that the timing report extracted.
-set spef $layout_dir/$stage.spef
-if {[file exists $spef]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+# A routed stage is measured on its extracted wires.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
     }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
