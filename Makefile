@@ -119,9 +119,9 @@ clock-report: $(LAYOUT_DIR)/final.def
 	  grep '^CLOCK' $(LAYOUT_DIR)/clock_$$mode.log || status=1; \
 	done; exit $$status
 
-# The report must fail on a copy of the final layout in which one core
+# The report must fail on a copy of the tree stage in which one core
 # register's clock passes eight delay cells.
-clock-report-bad: $(LAYOUT_DIR)/final.def
+clock-report-bad: $(LAYOUT_DIR)/4_cts.odb
 	mkdir -p $(CHECKS_DIR)
 	DAMAGED_ODB=$(CHECKS_DIR)/clock_damaged.odb $(layout_run) tests/cases/delay_clock_leaf.tcl > $(CHECKS_DIR)/clock_damage.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/clock_damage.log; exit 1; }

@@ -280,7 +280,7 @@ proc tree_sinks {root} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {![$master isBlock] && [regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            if {![$master isBlock] && [regexp {^(BUF|INV|ICG|HB)} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend waiting [$output getNet]

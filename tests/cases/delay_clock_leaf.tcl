@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/lib/scan.tcl
-read_db $layout_dir/final.odb
+read_db $layout_dir/4_cts.odb
 set block [ord::get_db_block]
 
 # One core register's clock pin is moved behind eight delay cells.
