@@ -170,21 +170,11 @@ read_sdc $main_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The kit's delay cells are kept out with the other weak cells, but hold
-# repair needs a third as many of them as of buffers.
-unset_dont_use $hold_cells
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+# Hold waits for global routing. Repaired here on placement estimates, 70%
+# of the endpoints given hold buffers met hold without them once routed and
+# extracted.
+repair_timing -setup -setup_margin $setup_margin
 report_worst_slack -max
-report_worst_slack -min
-
-# SHIFT runs every tree from scan_clk, so paths between trees and the scan
-# chains have a hold check there that no functional mode makes. Hold is
-# repaired in SHIFT too. The first set_mode drops the main mode's constraints.
-set_mode SHIFT
-read_sdc [dict get $mode_sdc SHIFT]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -min
 detailed_placement
 check_placement

@@ -69,12 +69,12 @@ set macro_clock_levels 2            ;# tree levels above the register leaves
 set scan_delay_buffer BUFx4_ASAP7_75t_SL
 set scan_balance_tolerance 12       ;# trees' mean arrivals in SHIFT, ps
 set insertion_limit 350             ;# from each clock pin through its mux, ps
-set hold_margin 3
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 set clock_layers M5-M7
 set route_hold_margin -0.1          ;# just under 0: no padding of ends that meet hold
+set extracted_hold_margin 2         ;# on extracted wires, for the sign-off timer's few ps
 set shift_hold_margin 8
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}

@@ -8,6 +8,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_sdc $main_sdc
 set_propagated_clock [all_clocks]
+
+# The kit's delay cells are kept out with the other weak cells, but hold
+# repair needs a third as many of them as of buffers.
 unset_dont_use $hold_cells
 
 # GLOBAL ROUTE
@@ -18,7 +21,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -hold_missed_only
 
-# Hold in SHIFT as at the tree stage. The first set_mode drops the main mode's
+# SHIFT runs every tree from scan_clk, so paths between trees and the scan
+# chains have a hold check there that no functional mode makes. Hold is
+# repaired in SHIFT too. The first set_mode drops the main mode's
 # constraints. The trees move against each other once routed, so SHIFT keeps
 # a margin.
 set_mode SHIFT
@@ -45,7 +50,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $layout_dir/5_route_repair.spef
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/5_route_drc.rpt

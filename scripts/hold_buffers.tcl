@@ -72,8 +72,9 @@ proc clock_net {inst} {
 
 # The launch and capture of a register-to-register buffer are those of the
 # worst hold path through it at the fast corner.
+set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "FULL"}]
 set ::clock_tree_built 1
-read_sdc $main_sdc
+read_sdc [dict get $mode_sdc $mode]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[string match 4_* $stage] || [string match 3* $stage]} {
@@ -178,4 +179,71 @@ foreach line $lines {
 }
 if {[dict exists $counts undriven]} {
     error "[dict get $counts undriven] hold buffers have no driver"
+}
+
+# CAUSES
+# For each endpoint behind a register-to-register hold buffer, the worst hold
+# path at the fast corner is split into the capture clock's lead over the
+# launch clock and the slack left without the hold buffers' delay. Where that
+# slack is negative but the lead covers it, the buffers pay for the tree's
+# skew; where even equal clocks would miss, the data path is short.
+if {![info exists ::env(HOLD_CAUSES)]} {
+    return
+}
+set seen [dict create]
+set causes [dict create]
+set lines {}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/A]
+    set path [find_timing_paths -through $pin -path_delay min -corner fast]
+    if {$path eq ""} continue
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $seen $endpoint] || [get_property [get_property $path startpoint] is_port]} continue
+    dict set seen $endpoint 1
+    sta::redirect_string_begin
+    report_checks -through $pin -path_delay min -corner fast -format full_clock_expanded -digits 2
+    set text [sta::redirect_string_end]
+    set capture_side 0
+    set launch ""
+    set capture ""
+    set padding 0.0
+    set slack ""
+    foreach line [split $text \n] {
+        if {!$capture_side && [string match "*data arrival time*" $line]} {
+            set capture_side 1
+        } elseif {[regexp {^\s+[-\d.]+\s+([-\d.]+)\s+[v^]\s+\S+/(CLK|clk|wclk|rclk) } $line -> time]} {
+            if {!$capture_side && $launch eq ""} {
+                set launch $time
+            } elseif {$capture_side} {
+                set capture $time
+            }
+        } elseif {!$capture_side && [regexp {^\s+([-\d.]+)\s+[-\d.]+\s+[v^]\s+hold\d+/Y} $line -> delay]} {
+            set padding [expr {$padding + $delay}]
+        } elseif {[regexp {^\s+([-\d.]+)\s+slack} $line -> slack]} {
+        }
+    }
+    if {$launch eq "" || $capture eq "" || $slack eq ""} {
+        error "hold path to $endpoint could not be read"
+    }
+    set lead [expr {$capture - $launch}]
+    set bare [expr {$slack - $padding}]
+    set scan [string match */SI $endpoint]
+    set kind [expr {$scan ? "scan_link" : "register"}]
+    if {$bare >= 0} {
+        set cause met_without
+    } elseif {$bare + max($lead, 0) >= 0} {
+        set cause tree_skew
+    } else {
+        set cause short_path
+    }
+    dict incr causes $kind/$cause
+    lappend lines [format "%-8s %-11s %8.1f %8.1f %8.1f  %s" $kind $cause $lead $padding $slack $endpoint]
+}
+set fh [open $layout_dir/hold_causes_${stage}_$mode.rpt w]
+puts $fh "kind     cause           lead  padding    slack  endpoint"
+puts $fh [join $lines \n]
+close $fh
+foreach key [lsort [dict keys $causes]] {
+    puts [format "HOLD cause %-24s %6d endpoints" $key [dict get $causes $key]]
 }
