@@ -197,10 +197,15 @@ ci:
 
 # SIGN-OFF
 # The whole sign-off rebuilds what it reads first, then runs the command and
-# the project's own checks.
+# the project's own checks, the scan shift on the routed netlist.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run signoff/dundalk_dma.toml -j 6
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/dundalk_dma.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C formal model

@@ -364,6 +364,16 @@ SHIFT    ``scan_clk`` (``scan_mode`` and     Scan chains across the three trees,
 The rate changes only with traffic stopped and both clocks of each pair
 running, as the interface note requires.
 
+In SHIFT the combining gates have no clock-gating check. Case analysis holds
+``scan_mode`` at 1, so every functional enable is a constant 0 and the scan
+leg's AND2 sees a constant 1 on its enable. A gating check needs an enable
+that can change, and the timer builds none for a constant. The scan leg is
+instead covered by the scan shift simulation, which shifts every chain with
+the functional clocks parked low and parked high. In FULL and HALF the
+gating checks time the AND2 of both functional legs of the core and detector
+muxes and of the APB mux's functional leg. The scan leg's AND2 has a constant
+enable there too, since ``scan_mode`` is held at 0.
+
 Resets
 ------
 

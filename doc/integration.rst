@@ -1,0 +1,382 @@
+Dundalk-DMA integration notes
+=============================
+
+``dundalk_dma`` is a flat ASAP7 hard block of 170.32 x 237.60 um with ten
+SRAM macros. Data enters from the detector aggregator on the west edge and
+leaves for the PCIe controller on the east edge. The APB bus, the interrupts
+and the scan ports use the south edge, and the north edge has no pins. Signals
+use M1 to M7 only. The supply pins are the M9 straps, which the top feeds from
+its flip-chip bump array.
+
+Port behaviour and registers are in the interface note, and the internals
+are in the specification. Each figure below names the run record or the
+build file that it comes from.
+
+Pins
+----
+
+Positions are pin centres in um from the lower left corner of the die, taken
+from the DEF of the final stage. Buses run in bit order, bit 0 at the low
+end (the south end on the east and west edges, the west end on the south
+edge). Each group lies on one layer, and the groups follow each other along the
+edge in the order of the tables.
+
+East edge
+~~~~~~~~~
+
+The east edge is at x = 170.316. Completion pins fill the lower half and
+request pins the upper half, with the core clocks and ``pcie_rst_n`` between
+them at mid-height. Each pin was spread at an even step over its half and then
+moved to the nearest M4 track, so neighbouring pins are 0.288 or 0.336 um
+apart (0.32 um on average for completions, 0.29 um for requests). Each east
+port register stands in the row of its pin.
+
+=======================  ====  =====  ========  ========
+Ports                    Dir   Layer  First y   Last y
+=======================  ====  =====  ========  ========
+pcie_cpl_tdata[255:0]    in    M4     1.260     81.996
+pcie_cpl_thdr[95:0]      in    M4     82.284    112.380
+pcie_cpl_tkeep[7:0]      in    M4     112.716   114.924
+pcie_cpl_tlast           in    M4     115.260
+pcie_cpl_tvalid          in    M4     115.548
+pcie_cpl_tready          out   M4     115.884
+pcie_rst_n               in    M4     118.236
+pcie_gen4_clk            in    M4     118.620
+pcie_gen5_clk            in    M4     119.004
+pcie_rq_tdata[255:0]     out   M4     120.924   195.660
+pcie_rq_thdr[127:0]      out   M4     195.948   233.148
+pcie_rq_tkeep[7:0]       out   M4     233.436   235.500
+pcie_rq_tlast            out   M4     235.788
+pcie_rq_tvalid           out   M4     236.076
+pcie_rq_tready           in    M4     236.364
+=======================  ====  =====  ========  ========
+
+West edge
+~~~~~~~~~
+
+The west edge is at x = 0. The detector stream is one group on M6 at a pitch
+of 0.128 um. The detector clocks and ``det_rst_n`` are on M4 at the same
+heights as the core clocks on the east edge, so they lie beside the upper end
+of ``det_tdata`` on another layer.
+
+=======================  ====  =====  ========  ========
+Ports                    Dir   Layer  First y   Last y
+=======================  ====  =====  ========  ========
+det_tdata[255:0]         in    M6     88.720    121.360
+det_rst_n                in    M4     118.236
+det_10g_clk              in    M4     118.620
+det_25g_clk              in    M4     119.004
+det_tkeep[31:0]          in    M6     121.488   125.456
+det_tid[3:0]             in    M6     125.584   125.968
+det_tuser[31:0]          in    M6     126.096   130.064
+det_tlast                in    M6     130.192
+det_tvalid               in    M6     130.320
+det_tready               out   M6     130.448
+=======================  ====  =====  ========  ========
+
+South edge
+~~~~~~~~~~
+
+The south edge is at y = 0. ``scan_clk`` is at the middle of the edge and
+``apb_clk`` a quarter of the way along it. The APB and interrupt group lies
+west of ``scan_clk`` on M5 at a pitch of 0.096 um, and the scan group east of
+it on M7 at a pitch of 0.128 um.
+
+=======================  ====  =====  ========  ========
+Ports                    Dir   Layer  First x   Last x
+=======================  ====  =====  ========  ========
+apb_clk                  in    M5     42.588
+apb_rst_n                in    M5     75.180
+apb_paddr[11:0]          in    M5     75.276    76.332
+apb_psel                 in    M5     76.428
+apb_penable              in    M5     76.524
+apb_pwrite               in    M5     76.620
+apb_pwdata[31:0]         in    M5     76.716    79.692
+apb_prdata[31:0]         out   M5     79.788    82.764
+apb_pready               out   M5     82.860
+apb_pslverr              out   M5     82.956
+irq[1:0]                 out   M5     83.052    83.148
+scan_clk                 in    M5     85.164
+scan_mode                in    M7     114.192
+scan_en                  in    M7     114.320
+scan_in[15:0]            in    M7     114.448   116.368
+scan_out[15:0]           out   M7     116.496   118.416
+=======================  ====  =====  ========  ========
+
+Clocks
+------
+
+The block has six clock pins, with the periods and uncertainties of the
+specification (Clocks and modes). Each pin reaches its mux through one buffer
+placed beside the pin, and each mux drives the root of one tree. The core mux
+stands toward the east edge, the detector mux near the west edge and the APB
+mux near the south edge. The detector clocks are asynchronous to the core
+clocks, and the APB clock is asynchronous to both.
+
+=================  ===========  ==================  ==================================
+Pin                Period (ns)  Setup / hold        Feeds
+                                uncertainty (ps)
+=================  ===========  ==================  ==================================
+``pcie_gen5_clk``  1.000        30 / 10             Core mux, leg A (FULL)
+``pcie_gen4_clk``  2.000        60 / 10             Core mux, leg B (HALF)
+``det_25g_clk``    1.280        38.4 / 10           Detector mux, leg A (FULL)
+``det_10g_clk``    3.103        93.1 / 10           Detector mux, leg B (HALF)
+``apb_clk``        10.000       300 / 10            APB mux, functional leg
+``scan_clk``       10.000       300 / 10            Scan leg of all three muxes
+=================  ===========  ==================  ==================================
+
+The core and detector muxes are glitch-free. Each functional leg has a
+two-flop enable chain on the leg's clock and an AND2 that gates the clock, and
+one OR3 joins the two legs and the scan leg. A leg asks for its clock only
+after the other leg's enable has fallen, and all enables are masked by
+``scan_mode``. The APB mux has the functional leg and the scan leg only. The
+clock thus crosses two gates from its pin to the tree root. Insertion from
+each clock pin through its mux is at most 350 ps, and at most 220 ps to the
+east output registers (the specification, Budgets). Record r03 measured
+333.3 ps at worst (core tree, SHIFT).
+
+Both clocks of a pair must run whenever the block runs, the deselected one
+included. A hand-over needs edges of both legs, because the old leg's enable
+must fall on the old clock before the new leg's chain can rise on the new
+clock. The rate is changed as the interface note (Resets and rate changes)
+gives it:
+
+#. Stop the detector traffic and let the request stream go idle.
+#. Check that both clocks of each pair are running. They keep running
+   through the hand-over.
+#. Write ``RATE.HALF`` (1 for Gen4 and 10G, 0 for Gen5 and 25G).
+#. Wait until ``RATE.READY`` reads 1. ``det_tready`` is low until then.
+#. Start the traffic again on the new clocks.
+
+The interface note names no retraining step. Whatever the top does to the
+links for the new rate must be done with traffic stopped and both clocks of
+each pair running. No phase at a mux output is shorter than half the period of
+the faster source. After ``pcie_rst_n`` both muxes run the FULL clocks, but
+``det_tready`` stays low until software has written ``RATE`` once, even to
+keep FULL.
+
+Resets
+------
+
+There is one active-low reset pin per interface. A reset may be asserted
+asynchronously, alone or with the others, and must be held for at least
+100 ns. The block synchronizes assertion and release into each domain that
+the reset reaches. The path from each reset pin is bounded by one core period
+in FULL and HALF and by the scan period in SHIFT, with no hold check, so the
+top needs no timing relation between a reset and any clock. In SHIFT the
+synchronized resets are held inactive.
+
+==============  =====  =======  ================================================
+Pin             Edge   Minimum  Effect when applied alone (the interface note)
+==============  =====  =======  ================================================
+``pcie_rst_n``  east   100 ns   Resets every register and all core state, the
+                                clock muxes to FULL and the ingest FIFO.
+                                ``pcie_rq_tvalid`` and ``pcie_cpl_tready`` are
+                                low while it is asserted, and ``det_tready``
+                                stays low until ``RATE`` is written and
+                                ``RATE.READY`` is set.
+``det_rst_n``   west   100 ns   Empties the ingest FIFO and closes each open
+                                fragment as a length error. ``det_tready`` is
+                                low while it is asserted. Blocks, rings and
+                                registers are kept.
+``apb_rst_n``   south  100 ns   Resets the APB interface and the interrupt
+                                state only. The rate, the rings and the traffic
+                                are not affected.
+==============  =====  =======  ================================================
+
+Port budgets
+------------
+
+Each functional port group is timed against the clock of its interface, with
+the same share of the period outside the block for inputs and outputs. The
+table gives the budgets of the constraints of each mode. Delays count from the
+mean clock arrival at the block's registers of that clock, and the block holds
+its port registers close to that mean. The minimum input and output delay is
+0 ps everywhere.
+
+=====  ======================  =================  =================  ============
+Mode   Ports                   Clock              Outside the block  Inside
+=====  ======================  =================  =================  ============
+FULL   ``pcie_rq_*``,          ``pcie_gen5_clk``  650 ps (65%)       350 ps
+       ``pcie_cpl_*``
+FULL   ``det_t*``              ``det_25g_clk``    576 ps (45%)       704 ps
+FULL   ``apb_p*``, ``irq*``    ``apb_clk``        4,000 ps (40%)     6,000 ps
+HALF   ``pcie_rq_*``,          ``pcie_gen4_clk``  1,300 ps (65%)     700 ps
+       ``pcie_cpl_*``
+HALF   ``det_t*``              ``det_10g_clk``    1,396 ps (45%)     1,707 ps
+HALF   ``apb_p*``, ``irq*``    ``apb_clk``        4,000 ps (40%)     6,000 ps
+SHIFT  All of the above,       ``scan_clk``       4,000 ps (40%)     6,000 ps
+       ``scan_in*``,
+       ``scan_out*``
+=====  ======================  =================  =================  ============
+
+The setup uncertainty of the clock comes off the inside share. The block was
+timed with a BUFx4_ASAP7_75t_L (output Y) driving each input and a load of
+10 fF on each output, in all modes. On-chip variation was 5% each way, and
+the SRAM delays were derated by 10% each way. ``scan_mode`` and ``scan_en``
+are constants in each mode (0 in FULL and HALF, 1 in SHIFT), and the top must
+hold them steady. In FULL and HALF ``scan_in`` and ``scan_out`` are bounded
+by one core period, like the resets.
+
+The budget from the clock pin is stricter than the one from the mean arrival,
+and it is the one that the controller sees. An east output must be valid
+320 ps after the edge at the ``pcie_gen5_clk`` pin (the specification,
+Budgets). The Liberty views carry the insertion to the port registers, so the
+top sees the budgets from the pin when it times against them.
+
+The east route between the block and the controller must not be pipelined.
+The controller takes each request beat into a skid of four beats, and the
+block sends at most three beats after a fall of ``pcie_rq_tready``, so the
+skid leaves one beat for the controller's own register on ready (the
+specification, Write engine). A register stage on the route in either
+direction adds one cycle to that loop and one more beat in flight, which the
+skid cannot take. The controller's 65% of the core period must therefore
+cover the route too.
+
+Scan
+----
+
+The block has 16 scan chains, and chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The lengths below are from the chains report of the tree
+stage, where the chains are stitched again by clock leaf. They hold 23,669
+flops. The clock muxes' enable flops and the reset synchronizers are not
+scanned.
+
+=================================  ===============================  ======
+Chains                             Tree                             Length
+=================================  ===============================  ======
+0, 2                               Detector                         1,452
+5                                  Detector, then APB               1,452
+1, 4, 8, 10, 13                    Core                             1,485
+3, 6, 7, 9, 11, 12, 14, 15         Core                             1,486
+=================================  ===============================  ======
+
+Chain 5 is the only chain that crosses trees. It passes from
+``u_ingest.g_side[35].entry_q[9]`` (detector tree) to
+``u_regs.g_stream[0].wptr_lo_q[20]`` (APB tree) through the one lockup latch,
+``scan_lockup_0``, which the detector tree clocks. The final DEF places the
+latch at (48.98, 15.39) um. The kit's scan flops have a QN output only, so
+each link inverts, and the pattern tool must take the inversion from the
+netlist.
+
+In SHIFT the top holds ``scan_mode`` and ``scan_en`` at 1 and drives
+``scan_clk``. ``scan_mode`` closes the functional legs and opens the scan leg
+of all three muxes, so the core, detector and APB trees all run from
+``scan_clk``. Their SHIFT arrivals are balanced to the core tree's mean. The
+functional clocks may be parked high or low, and the scan shift simulation
+shifts all chains in both cases. Only shifting is timed, because the SHIFT
+constraints hold ``scan_en`` at 1 and no mode times capture.
+
+Power
+-----
+
+The grid has M1 and M2 rails along the rows, M7 straps, and a mesh of M8 and
+M9 straps, with the sizes of the flow's grid settings. The M9 straps are the
+block's supply pins, 31 for each net, and run over the full height of the
+core. Each net's straps repeat at the pitch below, and the two nets are
+interleaved half a pitch apart.
+
+=====  ===========  ==========  ==========  ================================
+Layer  Direction    Width (um)  Pitch (um)  Notes
+=====  ===========  ==========  ==========  ================================
+M1     horizontal   0.018       each row    Rails
+M2     horizontal   0.018       each row    Rails
+M7     vertical     0.288       5.4         1.35 um pitch over the FIFO
+                                            register files
+M8     horizontal   0.8         5.4
+M9     vertical     0.8         5.4         Supply pins
+=====  ===========  ==========  ==========  ================================
+
+The IR drop was computed with a flip-chip bump feed. Each rail's bumps are
+50 um apart both ways, with a pad of 16 um, and each bump feeds the M9 straps
+of its net at each crossing with an M8 strap of the same net under its pad.
+The VDD columns are anchored on the FIFO register files, which draw 3 mW each
+on a column 8 um wide. This leaves the stream-buffer column (x = 126.0 to
+159.2) between two VDD columns, with a VSS column over its east half. The
+VSS rows stand 25 um above the VDD rows. The positions are those of the bump
+lists of the grid stage, and the feed points are the same as in the sign-off
+configuration. The top must place its bumps there, or the drop below no
+longer holds.
+
+=====  =====  ===================================  ========================  ===========
+Net    Bumps  Columns, x (um)                      Rows, y (um)              Feed points
+=====  =====  ===================================  ========================  ===========
+VDD    20     13.26, 63.26, 113.26, 163.26         18.8, 68.8, 118.8,        165
+                                                   168.8, 218.8
+VSS    16     5.11, 55.11, 105.11, 155.11          43.8, 93.8, 143.8, 193.8  132
+=====  =====  ===================================  ========================  ===========
+
+The static drop is limited to 2% of the 0.7 V supply on each rail, for the
+block and the top together, since the drops add. The latest run record that
+measured it is r05, with the workload's 106.7 mW on the final grid:
+
+=====  ========================  ========================
+Rail   Block (record r05)        Left to the top
+=====  ========================  ========================
+VDD    1.59%                     0.41% (2.9 mV)
+VSS    under 2%, no figure       not known
+=====  ========================  ========================
+
+VSS read lower than VDD in records r03 and r04, the runs that gave both, so
+we plan the top's drop from its supply to the feed points on the VDD share
+for both rails.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff``,
+with checks of the supply netlist, the SDC, the LEF and the Liberty views. The slow corner is SS (0.63 V, 100 C, as in the run
+table) and the fast corner is FF.
+
+====================================  ================================================  ==================
+File                                  Contents                                          Mode and corner
+====================================  ================================================  ==================
+``dundalk_dma.gds``                   Filled layout of the final stage                  All
+``dundalk_dma.v``                     Routed netlist without supply pins, fill, decap   All
+                                      and tap cells, for timing
+``dundalk_dma_pg.v``                  Routed netlist with VDD and VSS on all cells,     All
+                                      physical cells included, for the top's LVS
+``dundalk_dma_slow.spef``             Extracted parasitics                              Slow
+``dundalk_dma_fast.spef``             Extracted parasitics                              Fast
+``dundalk_dma_full.sdc``,             The block's constraints after the tree, with      One mode each,
+``dundalk_dma_half.sdc``,             propagated clocks. Each budget names the          both corners
+``dundalk_dma_shift.sdc``             register clock pin nearest the mean arrival of
+                                      its clock at both corners
+``dundalk_dma.lef``                   Abstract of 170.316 x 237.6 um. M1 to M7 are      All
+                                      obstructed over the whole die, the signal pins
+                                      are as in the tables above, and VDD and VSS
+                                      have their M8 and M9 straps as pins
+``dundalk_dma_<mode>_<corner>.lib``   Timing model, for full, half and shift at slow    One mode and one
+                                      and fast (six files)                              corner each
+====================================  ================================================  ==================
+
+The kit's extraction rules hold one RC model, so the two SPEF files carry the
+same parasitics and differ only in the corner they are read with. Sign-off
+times SS and FF on the same single extraction.
+
+The SRAM macros have a typical Liberty view only, which sign-off derates by
+10%. Figures that rest on them (the macro arcs in the views, and the
+stream-buffer read path to the east port) are estimates.
+
+The clock pins of each Liberty view carry the clock arrival at the registers
+that launch or capture the ports of that clock, not the spread over all
+registers of the tree. Like the arcs, these figures carry no derates. The
+views were written from the constraints without the driving cell, so the
+top's driver is counted once. The SHIFT SDC must be read with a copy of
+the kit's sequential Liberty whose falling clock-gate arc has no condition on
+``SE``, as sign-off does, because ``scan_en`` holds the ``SE`` pin of all clock
+gates at 1 and the gated registers are otherwise left untimed.
+
+Open items
+----------
+
+- The inverted ``scan_mode`` net had a slew of 0.3306 ns against 0.32 ns in
+  record r05. The ECO stage of the routed layout now repairs it, but no run
+  record holds the electrical check on that layout yet.
+- No whole sign-off run has been made on the final grid. The IR, structure,
+  crossings and electrical checks were rerun on it, but slack, DRC and LVS
+  were not. Their last whole run was record r04, on an earlier layout.
+- Hold buffers are 4,273 in the routed layout, 966 of them on scan links,
+  now that the chains are stitched by clock leaf (the hold-buffer report of
+  the final stage). Record r03 had 12,127.
+- The hand-off views and their checks are not yet in a run record.
