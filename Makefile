@@ -132,6 +132,14 @@ clock-report-bad: $(LAYOUT_DIR)/4_cts.odb
 	fi
 	grep '^CLOCK FULL  core .*skew over' $(CHECKS_DIR)/clock_bad.log
 
+# Reduced copies of the final pictures for a run record: make run-pictures RUN=r07
+RUN ?= latest
+
+run-pictures: pictures
+	convert $(LAYOUT_DIR)/final_layout.png -resize 600x -colors 128 runs/pictures/$(RUN)_final_layout.png
+	convert $(LAYOUT_DIR)/final_congestion.png -resize 600x -colors 128 runs/pictures/$(RUN)_final_congestion.png
+	convert $(LAYOUT_DIR)/final_layout.png -resize 300x -colors 64 runs/pictures/layout_small.png
+
 pictures: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/final.def
 	for stage in 3_place 4_cts final; do PICTURE_STAGE=$$stage $(picture_run) flow/picture.tcl > $(LAYOUT_DIR)/picture_$$stage.log 2>&1 || exit 1; done
 
@@ -229,7 +237,7 @@ GATE_STAGE := $(if $(filter $(LAYOUT_DIR)/final.v,$(GATE_NETLIST)),$(LAYOUT_DIR)
 GATE_CELLS := $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) \
               $(CELL_MODELS)/empty.v $(wildcard rtl/models/fake*.sv)
 
-.PHONY: own-checks clock-report-bad xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad
+.PHONY: run-pictures own-checks clock-report-bad xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad
 
 own-checks: xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad scan-sim clock-report clock-report-bad check-floorplan
 

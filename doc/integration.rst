@@ -132,8 +132,14 @@ after the other leg's enable has fallen, and all enables are masked by
 ``scan_mode``. The APB mux has the functional leg and the scan leg only. The
 clock thus crosses two gates from its pin to the tree root. Insertion from
 each clock pin through its mux is at most 350 ps, and at most 220 ps to the
-east output registers (the specification, Budgets). Record r03 measured
-333.3 ps at worst (core tree, SHIFT).
+east output registers (the specification, Budgets). Record r07 measured
+265.4 ps at worst (APB tree, SHIFT) and 241.8 ps for the core tree in FULL,
+with 67.7 ps of skew in the core domain and 34.8 ps in the detector domain.
+The east port registers' mean clock arrival is 270.2 ps at SS in FULL
+(sign-off's figure, derates included), over the 220 ps of that budget. Sign-off
+measures the port budgets from that mean arrival and passes them, so the top
+must balance its tree to the clock pins' insertion in the Liberty views and
+not time the east port from the pin.
 
 Both clocks of a pair must run whenever the block runs, the deselected one
 included. A hand-over needs edges of both legs, because the old leg's enable
@@ -307,19 +313,17 @@ VSS    16     5.11, 55.11, 105.11, 155.11          43.8, 93.8, 143.8, 193.8  132
 =====  =====  ===================================  ========================  ===========
 
 The static drop is limited to 2% of the 0.7 V supply on each rail, for the
-block and the top together, since the drops add. The latest run record that
-measured it is r05, with the workload's 106.7 mW on the final grid:
+block and the top together, since the drops add. Record r07 measured it
+with the workload's 106.7 mW:
 
 =====  ========================  ========================
-Rail   Block (record r05)        Left to the top
+Rail   Block (record r07)        Left to the top
 =====  ========================  ========================
-VDD    1.59%                     0.41% (2.9 mV)
-VSS    under 2%, no figure       not known
+VDD    1.24% (8.7 mV)            0.76% (5.3 mV)
+VSS    1.58% (11.1 mV)           0.42% (2.9 mV)
 =====  ========================  ========================
 
-VSS read lower than VDD in records r03 and r04, the runs that gave both, so
-we plan the top's drop from its supply to the feed points on the VDD share
-for both rails.
+The worst drops sit at the ingest register files on the west side.
 
 Hand-off views
 --------------
@@ -370,13 +374,12 @@ gates at 1 and the gated registers are otherwise left untimed.
 Open items
 ----------
 
-- The inverted ``scan_mode`` net had a slew of 0.3306 ns against 0.32 ns in
-  record r05. The ECO stage of the routed layout now repairs it, but no run
-  record holds the electrical check on that layout yet.
-- No whole sign-off run has been made on the final grid. The IR, structure,
-  crossings and electrical checks were rerun on it, but slack, DRC and LVS
-  were not. Their last whole run was record r04, on an earlier layout.
-- Hold buffers are 4,273 in the routed layout, 966 of them on scan links,
-  now that the chains are stitched by clock leaf (the hold-buffer report of
-  the final stage). Record r03 had 12,127.
-- The hand-off views and their checks are not yet in a run record.
+- Release 1.0 is not made. The whole sign-off run of record r07 passed, and
+  the hand-off views of that layout are checked in record r08.
+- The east port registers' clock arrives about 50 ps later than the 220 ps
+  that the pin-referenced east budget of the specification allows (see
+  Clocks). The top must balance its tree to the views' clock pins.
+- The two SPEF views carry the same extraction, and the SDC views name a
+  reference register for the port budgets instead of a value.
+- 2,960 hold buffers stand in the layout (record r06), 884 of them on scan
+  links.

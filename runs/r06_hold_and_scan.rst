@@ -65,10 +65,10 @@ Class                           ``dab9b24``        ``464f7dc``        ``6ae94c7`
 Scan links (QN to SI)           8,299 / 525.3      953 / 59.0         884 / 55.6
 Register, other leaf, one tree  1,805 / 107.6      1,725 / 102.8      648 / 40.2
 Register, same leaf             100 / 7.9          98 / 7.6           103 / 8.9
-Register, to an SRAM             6 / 0.4            9 / 0.6            47 / 3.5
+Register, to an SRAM            6 / 0.4            9 / 0.6            47 / 3.5
 Register, clock mux             2 / 0.1            3 / 0.2            4 / 0.2
 Register, from a port           33 / 2.0           34 / 2.0           26 / 1.9
-Register, unconstrained in FULL 52 / 4.0           55 / 4.1           40 / 3.4
+Register, unconstrained FULL    52 / 4.0           55 / 4.1           40 / 3.4
 Port inputs                     1,218 / 97.0       1,189 / 95.4       1,026 / 85.6
 SRAM inputs                     287 / 20.6         286 / 20.5         182 / 12.8
 Total                           11,802 / 764.9     4,352 / 292.2      2,960 / 212.1

@@ -1,19 +1,28 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold at the
-fast corner, in ps. Area is the standard-cell area from synthesis.
+One row per run that decided something. Setup slack (WNS) is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
+hold at the fast corner, in ps; TNS is over all modes. Cells and area are the
+placed standard cells of the routed layout, or the synthesized ones where the
+run reached no layout. Hold buffers are those of the hold repair in the
+routed layout.
 
-====  =======  ==========  ====================  =========  ======  =========  ========  =====  ==========
-Run   Commit   Streams     Stage reached         WNS FULL   TNS     Hold       Overflow  DRC    Cell area
-====  =======  ==========  ====================  =========  ======  =========  ========  =====  ==========
-r01   da10cbe  6, 8, 12    synthesis             n/a        n/a     n/a        n/a       n/a    see record
-r02   da10cbe  8           trial clock tree      +38.7      0       -47.0      none      n/a    15,406 um2
-r03   c8a73c6  6           routed, GDS           +81.9      0       +3.9       none      0      13,501 um2
-r04   3efa015  6           whole sign-off        pass       0       pass       none      pass   13,501 um2
-r05   9c95520  6           partial sign-off      n/a        n/a     n/a        none      n/a    13,501 um2
-====  =======  ==========  ====================  =========  ======  =========  ========  =====  ==========
+===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
+Run  Commit   Stage reached           FULL WNS  HALF WNS  SHIFT WNS  TNS  Hold   Overflow  DRC   Cells        Area (um2)   Hold buffers
+===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
+r01  da10cbe  synthesis               n/a       n/a       n/a        n/a  n/a    n/a       n/a   81,420 syn.  see record   n/a
+r02  da10cbe  trial clock tree        +38.7     n/a       n/a        0    -47.0  none      n/a   n/a          15,406 syn.  n/a
+r03  c8a73c6  routed, GDS             +81.9     +386.3    +386.3     0    +3.9   none      0     n/a          13,501 syn.  12,127
+r04  3efa015  whole sign-off          pass      pass      pass       0    pass   none      pass  n/a          13,501 syn.  12,127
+r05  9c95520  partial sign-off        n/a       n/a       n/a        n/a  n/a    none      n/a   n/a          n/a          n/a
+r06  464f7dc  routed, chains by leaf  +67.3     +358.5    +387.2     0    +2.9   none      0     n/a          n/a          4,352
+r06  6ae94c7  routed, hold at route   +42.3     +352.2    +386.7     0    +2.0   none      0     n/a          n/a          2,960
+r07  3972765  whole sign-off, PASS    +57.8     +355.4    +388.6     0    +2.1   none      0     82,498       14,623       2,960
+===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
-The DRC column gives router violations for r03 and the sign-off DRC check
-for r04. r04's slack check passed all 66 items in every mode and corner.
+The DRC column gives router violations for r03 and r06 and the sign-off DRC
+check for r04 and r07. Slack of r06 is the flow's own report on the final
+database; that of r04 and r07 is the sign-off command's. r04 and r07 passed
+all 66 slack items in every mode and corner. r05 reran only the IR,
+structure, crossings and electrical checks.
