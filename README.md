@@ -15,6 +15,9 @@ core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4 and
 checkout of commit `3972765` with an empty `build/`. It gave SIGNOFF PASS with every check, every own check of `make signoff` passed, and its figures are recorded in `runs/signoff.csv`. Release
 1.0 is not made: see Closed and open.
 
+The integration notes for the controller top (pins, clocks, resets, budgets,
+scan, power and the hand-off views) are in `doc/integration.rst`.
+
 ## Targets and results
 
 Every figure comes from record r07, the whole sign-off run with `--record`
