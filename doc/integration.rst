@@ -374,8 +374,8 @@ gates at 1 and the gated registers are otherwise left untimed.
 Open items
 ----------
 
-- Release 1.0 is not made. The whole sign-off run of record r07 passed, and
-  the hand-off views of that layout are checked in record r08.
+- Release 1.0 is commit ``8d73367``; its release run passed (record r08),
+  and the hand-off views of that layout are checked there.
 - The east port registers' clock arrives about 50 ps later than the 220 ps
   that the pin-referenced east budget of the specification allows (see
   Clocks). The top must balance its tree to the views' clock pins.

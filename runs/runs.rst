@@ -19,10 +19,11 @@ r05  9c95520  partial sign-off        n/a       n/a       n/a        n/a  n/a   
 r06  464f7dc  routed, chains by leaf  +67.3     +358.5    +387.2     0    +2.9   none      0     n/a          n/a          4,352
 r06  6ae94c7  routed, hold at route   +42.3     +352.2    +386.7     0    +2.0   none      0     n/a          n/a          2,960
 r07  3972765  whole sign-off, PASS    +57.8     +355.4    +388.6     0    +2.1   none      0     82,498       14,623       2,960
+r08  8d73367  release run, PASS       +57.8     +355.4    +388.6     0    +2.1   none      0     82,498       14,623       2,960
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
-check for r04 and r07. Slack of r06 is the flow's own report on the final
-database; that of r04 and r07 is the sign-off command's. r04 and r07 passed
+check for r04, r07 and r08. Slack of r06 is the flow's own report on the final
+database; that of r04, r07 and r08 is the sign-off command's. r04, r07 and r08 passed
 all 66 slack items in every mode and corner. r05 reran only the IR,
 structure, crossings and electrical checks.

@@ -11,9 +11,10 @@ core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4 and
 
 ![Routed layout](runs/pictures/layout_small.png)
 
-**Status: signed off (SIGNOFF PASS), release not made.** The whole sign-off run of record r07 ran on a clean
-checkout of commit `3972765` with an empty `build/`. It gave SIGNOFF PASS with every check, every own check of `make signoff` passed, and its figures are recorded in `runs/signoff.csv`. Release
-1.0 is not made: see Closed and open.
+**Status: signed off (SIGNOFF PASS). Release 1.0 is commit `8d73367`.** The whole sign-off run of record r07 ran on a clean
+checkout of commit `3972765` with an empty `build/`. It gave SIGNOFF PASS with every check, every own check of `make signoff` passed, and its figures are recorded in `runs/signoff.csv`.
+The release run (`signoff run --release`) on a clean checkout of `8d73367`,
+the commit that adds that record, passed with the same figures (record r08).
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
 scan, power and the hand-off views) are in `doc/integration.rst`.
@@ -74,12 +75,14 @@ Closed:
   SLVT share, clock skew and insertion, equivalence of the tree stage's
   netlist with the RTL.
 - Hand-off views built by `make handoff` and checked (record r08).
+- Release 1.0: the release run on `8d73367` passed (record r08).
 
 Open:
 
-- Release 1.0. A release run compares its figures with `runs/signoff.csv`,
-  so it needs a whole run of its own after the recording run, and a whole
-  run takes about 1 h 40 min here. It was not made.
+- On the release checkout, the own checks and `make handoff` were run again
+  after the sign-off command; they had not finished when this README was
+  written, so their result there is not recorded. On `3972765` both passed
+  (records r07 and r08).
 - One mutant survives, the re-arm position constant in the block builder,
   which no input sequence can show at a port (`tb/README.rst`, Mutants). The
   sign-off command accepts no open row for a check that passes, so it stands
