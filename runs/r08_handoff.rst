@@ -97,6 +97,6 @@ checkout with an empty ``build/``. It gave the same figures as r07 to the last d
   rebuilt, levels, faults
 
 The report marks the run as a release. This is release 1.0, on commit
-``8d73367``. The own checks of ``make signoff`` and ``make handoff`` were
-run again on that checkout after the sign-off command; their result at the
-time of writing is in the README.
+``8d73367``. The own checks of ``make signoff`` passed there as in r07.
+``make handoff`` was run again on that checkout afterwards; it had not
+finished when this record was written.

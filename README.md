@@ -79,10 +79,10 @@ Closed:
 
 Open:
 
-- On the release checkout, the own checks and `make handoff` were run again
-  after the sign-off command; they had not finished when this README was
-  written, so their result there is not recorded. On `3972765` both passed
-  (records r07 and r08).
+- On the release checkout, `make signoff` finished with every own check
+  passing as on `3972765`; `make handoff` was run again after it and had not
+  finished when this README was written, so its result there is not
+  recorded. On `3972765` it passed (record r08).
 - One mutant survives, the re-arm position constant in the block builder,
   which no input sequence can show at a port (`tb/README.rst`, Mutants). The
   sign-off command accepts no open row for a check that passes, so it stands
