@@ -75,14 +75,12 @@ Closed:
   SLVT share, clock skew and insertion, equivalence of the tree stage's
   netlist with the RTL.
 - Hand-off views built by `make handoff` and checked (record r08).
-- Release 1.0: the release run on `8d73367` passed (record r08).
+- Release 1.0: the release run on `8d73367` passed (record r08), and on that
+  clean checkout every own check of `make signoff` and every check of
+  `make handoff` passed again.
 
 Open:
 
-- On the release checkout, `make signoff` finished with every own check
-  passing as on `3972765`; `make handoff` was run again after it and had not
-  finished when this README was written, so its result there is not
-  recorded. On `3972765` it passed (record r08).
 - One mutant survives, the re-arm position constant in the block builder,
   which no input sequence can show at a port (`tb/README.rst`, Mutants). The
   sign-off command accepts no open row for a check that passes, so it stands
