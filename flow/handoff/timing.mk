@@ -5,8 +5,8 @@ VIEW_DIR := $(HANDOFF_DIR)/timing
 VIEW_CHECK_DIR := $(VIEW_DIR)/check
 VIEW_NAMES := full_slow full_fast half_slow half_fast shift_slow shift_fast
 VIEWS := $(VIEW_NAMES:%=$(HANDOFF_DIR)/dundalk_dma_%.lib)
-VIEW_SCRIPTS := flow/handoff/corner.tcl flow/handoff/timing_views.tcl flow/handoff/port_registers.tcl
-VIEW_CHECK_SCRIPTS := flow/handoff/corner.tcl flow/handoff/port_timing.tcl flow/handoff/port_registers.tcl flow/handoff/compare_views.py
+VIEW_SCRIPTS := flow/handoff/corner.tcl flow/handoff/liberty_files.tcl flow/handoff/timing_views.tcl flow/handoff/port_registers.tcl
+VIEW_CHECK_SCRIPTS := flow/handoff/corner.tcl flow/handoff/liberty_files.tcl flow/handoff/port_timing.tcl flow/handoff/port_registers.tcl flow/handoff/compare_views.py
 
 # Mode and corner of a view name such as full_slow.
 view_mode = $(word 1,$(subst _, ,$(1)))
