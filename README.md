@@ -23,7 +23,8 @@ scan, power and the hand-off views) are in `doc/integration.rst`.
 
 Every figure comes from record r07, the whole sign-off run with `--record`
 and the project's own checks of `make signoff` on commit `3972765`, unless
-the row says otherwise. Later commits change only documents and records.
+the row says otherwise. Later commits change only documents and records, and
+the hand-off rules in a way that leaves the views unchanged (`c36d3cb`).
 
 | Target | Limit | Measured (r07, `3972765`) |
 |---|---|---|
