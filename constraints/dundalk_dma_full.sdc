@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] dundalk_dma_common.sdc]
 
 # RATE MUXES
-set core_mux [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*]
+# The east branch's copy of the core OR3 takes the same legs once the tree is
+# built.
+set core_mux [concat [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*] [get_cells -quiet core_east_root]]
 set det_mux [get_cells -filter "ref_name =~ OR3x*" u_det_clk.*]
 
 # FULL runs the trees from Gen5 and 25G. The rate select is a register, so
@@ -20,11 +22,12 @@ source /opt/signoff/sdc.tcl
 
 set east_inputs [get_ports -filter "direction == input" {pcie_rq_* pcie_cpl_*}]
 set east_outputs [get_ports -filter "direction == output" {pcie_rq_* pcie_cpl_*}]
-set core_reference [at_mean_arrival pcie_gen5_clk]
-set_input_delay {*}$core_reference -max 650 $east_inputs
-set_input_delay {*}$core_reference -min 0 $east_inputs
-set_output_delay {*}$core_reference -max 650 $east_outputs
-set_output_delay {*}$core_reference -min 0 $east_outputs
+# The east budgets count from the clock pin, as the controller sees it, so
+# they take the clock without a reference register.
+set_input_delay -clock pcie_gen5_clk -max 650 $east_inputs
+set_input_delay -clock pcie_gen5_clk -min 0 $east_inputs
+set_output_delay -clock pcie_gen5_clk -max 650 $east_outputs
+set_output_delay -clock pcie_gen5_clk -min 0 $east_outputs
 
 set west_inputs [get_ports -filter "direction == input" det_t*]
 set west_outputs [get_ports -filter "direction == output" det_t*]

@@ -14,7 +14,9 @@ set_case_analysis 1 [get_ports scan_en]
 # although scan_mode already holds their enables low here. With every enable
 # and the scan leg's AND2 input held constant, no combining gate has a
 # gating check in shift. FULL and HALF time all of them.
-set core_mux [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*]
+# The east branch's copy of the core OR3 takes the same legs once the tree is
+# built.
+set core_mux [concat [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*] [get_cells -quiet core_east_root]]
 set det_mux [get_cells -filter "ref_name =~ OR3x*" u_det_clk.*]
 set apb_mux [get_cells -filter "ref_name =~ OR3x*" u_apb_clk.*]
 set_sense -type clock -stop_propagation -clocks [get_clocks {pcie_gen5_clk pcie_gen4_clk}] [get_pins -of_objects $core_mux -filter "direction == input"]

@@ -38,6 +38,40 @@ set_dont_touch [get_cells $legs]
 set leg_nets [lmap leg $legs {string cat $leg _out}]
 puts "CTS [llength $legs] buffers on the clock legs"
 
+# CLOCK GATES AT THEIR REGISTERS
+# The placer keeps each clock gate beside its enable logic, up to 80 um from
+# the middle of the registers that it gates, and the gated branches, the
+# deepest of each tree, then started from there. Each gate moves to the
+# middle of its registers before the trees are built.
+foreach gate [get_cells -filter "ref_name =~ ICGx*" *] {
+    set inst [$block findInst [get_full_name $gate]]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count} {
+        place_at $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+}
+detailed_placement
+
+# CORE MUX OUTPUT
+# The OR3 of the core mux drives the main tree's root and the east branch's
+# head, which is more than its smallest size does well.
+set core_or3 [$block findInst [get_full_name [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*]]]
+$core_or3 setDoNotTouch 0
+$core_or3 setPlacementStatus PLACED
+$core_or3 swapMaster [[ord::get_db] findMaster $core_root_gate]
+detailed_placement
+$core_or3 setPlacementStatus FIRM
+$core_or3 setDoNotTouch 1
+
 # ROOTS
 set gated_roots [lmap gate [get_cells -filter "ref_name =~ ICGx*" *] {driven_net $gate}]
 set roots [lmap mux $muxes {driven_net [get_cells -filter "ref_name =~ OR3x*" $mux.*]}]
@@ -57,14 +91,37 @@ foreach inst [$block getInsts] {
     }
 }
 
+# EAST PORT REGISTERS
+# The east budgets count from the clock pin (the specification, Budgets, East
+# port), so the east port registers take their clock from a branch of their
+# own off the core mux, built after the main trees and kept ahead of them.
+# Until then they hang on a net without a driver.
+set core_root [$block findNet [driven_net [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*]]]
+set east_net [odb::dbNet_create $block core_east_clk]
+$east_net setSigType CLOCK
+set east_pins {}
+set east_elsewhere {}
+foreach name [east_port_registers] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [$core_root getName]} {
+        lappend east_elsewhere $name
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $east_net
+    lappend east_pins $name/CLK
+}
+puts "CTS [llength $east_pins] east port registers taken off the core root, [llength $east_elsewhere] on other clock nets: $east_elsewhere"
+
 # TREES
 # The tree builder balances each net it is given on its own, so a clock gate
 # built in the same call sits at a leaf and its branch arrives late by the
 # depth of its own tree (up to 230 ps here). The branches behind the clock
 # gates are built first, and the trees above them in a second call, which
 # then sees their depth and balances against it.
-clock_tree_synthesis -clk_nets $gated_roots -root_buf $clock_root_buffer -buf_list $clock_buffers
-clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets $gated_roots -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$gated_tree_options
+
+clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$core_tree_skew
 
 # MACROS ON THE REGISTER TREES
 # Each macro clock buffer hangs on the register tree of its own domain, some
@@ -82,6 +139,58 @@ foreach {iterm net_name} [concat {*}$macro_clocks] {
     puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $net, $level levels above the leaves"
 }
 set_dont_touch [get_cells $macro_buffers]
+
+# EAST BRANCH
+# The branch takes its clock from a copy of the core mux's OR3, fed by the
+# same three leg gates, so that its scan leg can be delayed on its own below.
+# A buffer beside it drives the branch. The branch's tree is built on its
+# own, and not balanced against the main tree, whose sinks lie up to the
+# west edge. The branch is then delayed by small buffers ahead of its head,
+# one at a time, until its earliest register is within east_skew_target of
+# the latest register of the main core tree, so that the core domain keeps
+# its skew.
+set root_gate [$block findInst [get_full_name [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*]]]
+lassign [[$root_gate findITerm Y] getAvgXY] found x y
+set east_root [odb::dbInst_create $block [$root_gate getMaster] core_east_root]
+foreach iterm [$root_gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$east_root findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+}
+set east_root_net [odb::dbNet_create $block core_east_root_out]
+$east_root_net setSigType CLOCK
+[$east_root findITerm Y] connect $east_root_net
+place_at $east_root $x $y
+set east_head [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] core_east_head]
+[$east_head findITerm A] connect $east_root_net
+[$east_head findITerm Y] connect $east_net
+place_at $east_head $x $y
+clock_tree_synthesis -clk_nets [list [$east_net getName]] -root_buf $clock_root_buffer -buf_list $clock_buffers -no_tree_balance
+
+set core_pins {}
+foreach name [tree_sinks $core_root] {
+    if {$name in $east_pins || [[[$block findInst [file dirname $name]] getMaster] isBlock]} continue
+    lappend core_pins $name
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [arrival_spread $core_pins] core_first core_mean core_last
+lassign [arrival_spread $east_pins] east_first east_mean east_last
+set east_delays {}
+set count 0
+while {$east_first < $core_last - $east_skew_target} {
+    set name core_east_delay_$count
+    insert_clock_buffer $name $east_delay_buffer $east_root_net [list [[$block findInst [lindex [concat core_east_head $east_delays] end]] findITerm A]] $x $y
+    lappend east_delays $name
+    estimate_parasitics -placement
+    lassign [arrival_spread $east_pins] first east_mean east_last
+    if {$first - $east_first < 1.0} break
+    set east_first $first
+    incr count
+}
+set_dont_touch [get_cells [concat core_east_root core_east_head $east_delays]]
+puts [format "CTS east branch: %d registers, late arrival %.1f to %.1f ps (mean %.1f), %d delay buffers; main core tree %.1f to %.1f ps" \
+    [llength $east_pins] $east_first $east_last $east_mean [llength $east_delays] $core_first $core_last]
 
 # SCAN CHAINS BY LEAF
 # Chains stitched by place before the tree changed leaf on most links, and
@@ -156,8 +265,86 @@ foreach mux $muxes {
 if {[llength $delays]} {
     set_dont_touch [get_cells $delays]
 }
+
 delete_clock [get_clocks scan_clk]
 unset_disable_timing -from B -to Y $mux_gates
+
+# EAST OUTPUT CELLS
+# Every picosecond of an east output's own path comes off the branch's room
+# under the budget, so its register takes the kit's fastest scan flop and
+# its port buffer a strong one, and repair leaves both as they are.
+set east_cells {}
+set outputs [get_ports -filter "direction == output" {pcie_rq_* pcie_cpl_*}]
+foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    lappend east_cells [list $inst $east_output_flop]
+}
+foreach port $outputs {
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set driver [driver_inst $net]
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        lappend east_cells [list $driver $east_port_buffer]
+    }
+}
+
+# An output that passes the reset-forcing gate had its register's QN
+# inverted and then ANDed with the gate's other input, two stages. One NOR2
+# of QN and the inverted other input does the same in one stage.
+set gates 0
+foreach port $outputs {
+    set buffer [driver_inst [$block findNet [get_full_name [get_nets -of_objects $port]]]]
+    if {$buffer eq "NULL"} continue
+    set gate [driver_inst [[$buffer findITerm A] getNet]]
+    if {$gate eq "NULL" || ![string match AND2x* [[$gate getMaster] getName]]} continue
+    set inverter ""
+    set side ""
+    foreach pin {A B} {
+        set input_net [[$gate findITerm $pin] getNet]
+        set driver [driver_inst $input_net]
+        if {$driver ne "NULL" && [string match INVx* [[$driver getMaster] getName]] \
+                && [string match SDF* [[[driver_inst [[$driver findITerm A] getNet]] getMaster] getName]]} {
+            set inverter $driver
+        } else {
+            set side $input_net
+        }
+    }
+    if {$inverter eq "" || $side eq ""} continue
+    set register_net [[$inverter findITerm A] getNet]
+    set output_net [[$gate findITerm Y] getNet]
+    lassign [$gate getLocation] x y
+    set side_inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_SL] east_gate_${gates}_side]
+    set side_net [odb::dbNet_create $block east_gate_${gates}_side_out]
+    [$side_inverter findITerm A] connect $side
+    [$side_inverter findITerm Y] connect $side_net
+    set nor [odb::dbInst_create $block [[ord::get_db] findMaster NOR2x2_ASAP7_75t_SL] east_gate_$gates]
+    odb::dbInst_destroy $gate
+    [$nor findITerm A] connect $register_net
+    [$nor findITerm B] connect $side_net
+    [$nor findITerm Y] connect $output_net
+    place_at $nor $x $y
+    place_at $side_inverter $x $y
+    set inverted_net [[$inverter findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$inverted_net getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    if {!$loads} {
+        odb::dbInst_destroy $inverter
+        odb::dbNet_destroy $inverted_net
+    }
+    lappend east_cells [list $nor NOR2x2_ASAP7_75t_SL]
+    incr gates
+}
+puts "CTS $gates east outputs with the reset-forcing gate take one NOR2 for inverter and AND2"
+
+foreach pair $east_cells {
+    lassign $pair inst cell
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    $inst setDoNotTouch 1
+}
+puts "CTS [llength $east_cells] east output registers and port buffers set to $east_output_flop and $east_port_buffer"
 
 detailed_placement
 check_placement

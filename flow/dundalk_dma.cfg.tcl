@@ -59,7 +59,7 @@ set scan_port_buffer BUFx4_ASAP7_75t_L
 set scan_leaf_window 16             ;# leaves looked ahead when chains are stitched again by leaf
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_leg_buffer BUFx16f_ASAP7_75t_SL
@@ -68,13 +68,21 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_levels 2            ;# tree levels above the register leaves
 set scan_delay_buffer BUFx4_ASAP7_75t_SL
 set scan_balance_tolerance 12       ;# trees' mean arrivals in SHIFT, ps
+set core_tree_skew {-max_skew 40}               ;# -max_skew N bounds the main trees' own skew; empty leaves it to the tree builder
+set core_root_gate OR3x4_ASAP7_75t_SL
+set gated_tree_options {}           ;# further options for the trees behind the clock gates
 set insertion_limit 350             ;# from each clock pin through its mux, ps
+set east_skew_target 80            ;# east branch's earliest register behind the main core tree's latest, ps, placement estimate
+set east_delay_buffer BUFx4_ASAP7_75t_SL
+set east_output_flop SDFHx4_ASAP7_75t_SL
+set east_port_buffer BUFx12f_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 set clock_layers M5-M7
 set route_hold_margin -0.1          ;# just under 0: no padding of ends that meet hold
 set extracted_hold_margin 2         ;# on extracted wires, for the sign-off timer's few ps
-set shift_hold_margin 8
+set east_shift_lead 10              ;# east branch ahead of the core tree's mean in SHIFT, ps
+set shift_hold_margin 0             ;# on global routes; east outputs pay for any SHIFT pad with FULL setup
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}

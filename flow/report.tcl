@@ -14,12 +14,7 @@ set ::clock_tree_built [expr {[string index $stage 0] >= 4 || $stage eq "final"}
 # measure when they are read, so the wires are loaded first. The one set of
 # extraction rules serves both corners, each read on its own.
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $layout_dir/$stage.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $layout_dir/$stage.spef
-    }
+    load_extracted_parasitics $layout_dir/$stage.spef
 } else {
     estimate_parasitics -placement
 }

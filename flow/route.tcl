@@ -24,12 +24,53 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_
 # SHIFT runs every tree from scan_clk, so paths between trees and the scan
 # chains have a hold check there that no functional mode makes. Hold is
 # repaired in SHIFT too. The first set_mode drops the main mode's
-# constraints. The trees move against each other once routed, so SHIFT keeps
-# a margin.
+# constraints. No margin is kept here: every SHIFT pad on an east output
+# comes off its FULL setup from the pin, and the trees' moves once routed are
+# repaired on extracted wires below.
 set_mode SHIFT
 read_sdc [dict get $mode_sdc SHIFT]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# EAST BRANCH IN SHIFT
+# The east branch leads the main core tree, and in SHIFT the ports count from
+# the mean clock arrival, so an east output's hold there would ask for delay
+# that its FULL budget from the pin cannot give. The scan input of the
+# branch's OR3 copy is delayed, a buffer at a time, until the branch's SHIFT
+# arrival reaches the core tree's mean less east_shift_lead.
+source flow/lib/clock.tcl
+set block [ord::get_db_block]
+set east_root [$block findInst core_east_root]
+set east_pins [tree_sinks [$block findNet core_east_clk]]
+set core_pins {}
+foreach name [tree_sinks [[[$block findInst [get_full_name [get_cells -filter "ref_name =~ OR3x*" u_core_clk.*]]] findITerm Y] getNet]] {
+    if {![[[$block findInst [file dirname $name]] getMaster] isBlock]} {
+        lappend core_pins $name
+    }
+}
+foreach iterm [$east_root getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match *u_gate_scan* [[driver_inst [$iterm getNet]] getName]]} {
+        set scan_sink $iterm
+    }
+}
+lassign [[$east_root findITerm Y] getAvgXY] found x y
+lassign [arrival_spread $core_pins] - core_mean -
+lassign [arrival_spread $east_pins] - east_mean -
+set east_scan_delays {}
+while {$east_mean < $core_mean - $east_shift_lead} {
+    set name core_east_scan_delay_[llength $east_scan_delays]
+    insert_clock_buffer $name $scan_delay_buffer [$scan_sink getNet] [list $scan_sink] $x $y
+    lappend east_scan_delays $name
+    estimate_parasitics -global_routing
+    set before $east_mean
+    lassign [arrival_spread $east_pins] - east_mean -
+    if {$east_mean - $before < 1.0} break
+}
+if {[llength $east_scan_delays]} {
+    set_dont_touch [get_cells $east_scan_delays]
+}
+puts [format "ROUTE east branch in SHIFT %.1f ps against the core tree's mean %.1f, %d buffers on its scan leg" \
+    $east_mean $core_mean [llength $east_scan_delays]]
 repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
 detailed_placement
 check_placement
@@ -43,12 +84,7 @@ detailed_route -output_drc $layout_dir/5_route_drc.rpt
 # and inputs into the smaller trees lost up to 20 ps of hold against the mean
 # arrival. Hold is repaired once more on extracted wires, and the changed nets
 # are routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/5_route_repair.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $layout_dir/5_route_repair.spef
-}
+load_extracted_parasitics $layout_dir/5_route_repair.spef
 global_route -start_incremental
 repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only
 detailed_placement

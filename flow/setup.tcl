@@ -18,9 +18,14 @@ foreach macro $macros {
 }
 
 # LIBERTY
-# The macros have a typical view only, so both corners read the same file.
-define_corners slow fast
-foreach {corner process} [list slow $slow_corner fast $fast_corner] {
+# The macros have a typical view only, so every corner reads the same file.
+# A script that measures at the typical corner too sets analysis_corners
+# before it sources this file.
+if {![info exists analysis_corners]} {
+    set analysis_corners [list slow $slow_corner fast $fast_corner]
+}
+define_corners {*}[dict keys $analysis_corners]
+foreach {corner process} $analysis_corners {
     foreach vt {LVT SLVT} {
         foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${process}_nldm_*.lib.gz] {
             read_liberty -corner $corner $library
@@ -48,4 +53,25 @@ proc write_stage {name} {
     global layout_dir
     write_db $layout_dir/$name.odb
     write_def $layout_dir/$name.def
+}
+
+# EXTRACTED WIRES FOR THE TIMER
+# The layout tool's extraction reaches the timer only through a parasitics
+# file, so each extraction is written and read back for both corners. The
+# technology LEF gives the cut layers no resistance; they get the kit's own
+# via resistances (the platform's RC table, in ohms) before extraction.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
+proc load_extracted_parasitics {spef} {
+    global platform cut_resistance analysis_corners
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [dict keys $analysis_corners] {
+        read_spef -corner $corner $spef
+    }
 }

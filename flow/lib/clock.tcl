@@ -249,8 +249,10 @@ proc driver_inst {net} {
     return NULL
 }
 
-# Hang a macro clock pin on a buffer of its own, beside the pin outside the
-# halo, fed from the tree net some levels above the nearest register leaf.
+# Hang a macro clock pin on a buffer of its own, fed from the tree net some
+# levels above the nearest register leaf. The buffer stands beside that net's
+# driver and drives a wire of its own to the pin, since at the far end of an
+# upper-level tree net its input edge came to over 100 ps.
 proc hang_macro_clock {iterm leaves levels cell halo} {
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
@@ -264,6 +266,12 @@ proc hang_macro_clock {iterm leaves levels cell halo} {
     set box [$macro getBBox]
     set outside [expr {round(($halo + 1.0) * $dbu)}]
     set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside : [$box xMax] + $outside}]
+    set driver [driver_inst $net]
+    if {$driver ne "NULL"} {
+        lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+        set x $driver_x
+        set y $driver_y
+    }
     set name "clock_[string map {. _ [ _ ] _ \\ {}} [$macro getName]]_[[$iterm getMTerm] getName]"
     insert_clock_buffer $name $cell $net [list $iterm] $x $y
     return [list $name [$net getName] $level]
@@ -308,4 +316,40 @@ proc tree_arrivals {mux} {
         incr count
     }
     list [expr {$sum / max($count, 1)}] $latest
+}
+
+# Registers of the east port: the first registers behind the east inputs and
+# the last ones before the east outputs, found through the netlist.
+proc east_port_registers {} {
+    set block [ord::get_db_block]
+    set inputs [get_ports -filter "direction == input" {pcie_rq_* pcie_cpl_*}]
+    set outputs [get_ports -filter "direction == output" {pcie_rq_* pcie_cpl_*}]
+    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -only_cells]]
+    set names {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+        lappend names $name
+    }
+    return [lsort -unique $names]
+}
+
+# Late arrivals at the slow corner over a list of clock pin names: earliest,
+# mean and latest.
+proc arrival_spread {pins} {
+    set arrivals {}
+    foreach name $pins {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        return {0 0 0}
+    }
+    list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$arrivals]
 }

@@ -51,6 +51,9 @@ proc clock_tree_of {inst} {
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
             set iterm [$driver findITerm CLK]
+        } elseif {[string match OR3* $master]} {
+            # the east branch's copy of a mux's OR3 belongs to that mux's tree
+            set iterm [$driver findITerm A]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             set iterm [$driver findITerm A]
         } else {
