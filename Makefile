@@ -72,7 +72,7 @@ $(LAYOUT_DIR)/4_cts.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl,LIBRARIES PLACEMENT SCAN CLOCK_TREE)
 
 $(LAYOUT_DIR)/5_route.sum: FORCE
-	$(call sums,$(LAYOUT_COMMON) flow/route.tcl,LIBRARIES PLACEMENT ROUTING)
+	$(call sums,$(LAYOUT_COMMON) flow/route.tcl flow/lib/clock.tcl,LIBRARIES PLACEMENT ROUTING)
 
 $(LAYOUT_DIR)/6_eco.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/eco.tcl $(sort $(wildcard flow/eco/*.tcl)),LIBRARIES PLACEMENT ROUTING)
@@ -119,18 +119,30 @@ clock-report: $(LAYOUT_DIR)/final.def
 	  grep '^CLOCK' $(LAYOUT_DIR)/clock_$$mode.log || status=1; \
 	done; exit $$status
 
-# The report must fail on a copy of the tree stage in which one core
-# register's clock passes eight delay cells.
+# The report must fail on copies of the tree stage with one core register's
+# clock behind eight delay cells, with the east branch behind four, and with
+# one leaf buffer made the weakest delay cell, each for its own reason, which
+# the undamaged tree stage does not show.
 clock-report-bad: $(LAYOUT_DIR)/4_cts.odb
 	mkdir -p $(CHECKS_DIR)
-	DAMAGED_ODB=$(CHECKS_DIR)/clock_damaged.odb $(layout_run) tests/cases/delay_clock_leaf.tcl > $(CHECKS_DIR)/clock_damage.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/clock_damage.log; exit 1; }
-	grep '^DELAYED' $(CHECKS_DIR)/clock_damage.log
-	if LAYOUT_DIR=$(CHECKS_DIR) CLOCK_STAGE=clock_damaged CLOCK_MODE=FULL $(layout_run) scripts/clock_report.tcl \
-	    > $(CHECKS_DIR)/clock_bad.log 2>&1; then \
-	  grep '^CLOCK' $(CHECKS_DIR)/clock_bad.log; echo "the clock report passed a tree with a delayed leaf"; exit 1; \
-	fi
-	grep '^CLOCK FULL  core .*skew over' $(CHECKS_DIR)/clock_bad.log
+	-CLOCK_STAGE=4_cts CLOCK_MODE=FULL $(layout_run) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_4_cts_report.log 2>&1
+	grep '^CLOCK FULL  slew fast' $(CHECKS_DIR)/clock_4_cts_report.log
+	@set -e; for case in delay_clock_leaf:'^CLOCK FULL  core .*skew over' \
+	                     delay_east_branch:'^CLOCK FULL  east output registers .* over their limits' \
+	                     weak_clock_leaf:'^CLOCK FULL  slew slow .* pins over'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if grep -E "$$expected" $(CHECKS_DIR)/clock_4_cts_report.log; then \
+	    echo "the undamaged tree stage already fails as the case $$name should"; exit 1; \
+	  fi; \
+	  DAMAGED_ODB=$(CHECKS_DIR)/clock_$$name.odb $(layout_run) tests/cases/$$name.tcl > $(CHECKS_DIR)/clock_$$name.log 2>&1 \
+	      || { tail -20 $(CHECKS_DIR)/clock_$$name.log; exit 1; }; \
+	  grep -E '^(DELAYED|WEAKENED)' $(CHECKS_DIR)/clock_$$name.log; \
+	  if LAYOUT_DIR=$(CHECKS_DIR) CLOCK_STAGE=clock_$$name CLOCK_MODE=FULL $(layout_run) scripts/clock_report.tcl \
+	      > $(CHECKS_DIR)/clock_$${name}_report.log 2>&1; then \
+	    grep '^CLOCK' $(CHECKS_DIR)/clock_$${name}_report.log; echo "the clock report passed the case $$name"; exit 1; \
+	  fi; \
+	  grep -E "$$expected" $(CHECKS_DIR)/clock_$${name}_report.log; \
+	done
 
 # Reduced copies of the final pictures for a run record: make run-pictures RUN=r07
 RUN ?= latest

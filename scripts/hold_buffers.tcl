@@ -80,8 +80,7 @@ source $platform/setRC.tcl
 if {[string match 4_* $stage] || [string match 3* $stage]} {
     estimate_parasitics -placement
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    load_extracted_parasitics $layout_dir/hold_${stage}_$mode.spef
 }
 
 proc path_group {inst} {
@@ -110,8 +109,26 @@ proc path_group {inst} {
         return to_sram
     } elseif {[clock_tree_of $launch] ne [clock_tree_of $capture]} {
         return across_trees
+    } elseif {[on_east_branch $launch] && ![on_east_branch $capture]} {
+        return from_east_branch
+    } elseif {![on_east_branch $launch] && [on_east_branch $capture]} {
+        return into_east_branch
     }
     return other_leaf
+}
+
+# Registers on the east branch, which runs ahead of the main core tree
+source flow/lib/clock.tcl
+set east_branch [dict create]
+set east_net [$block findNet core_east_clk]
+if {$east_net ne "NULL"} {
+    foreach name [tree_sinks $east_net] {
+        dict set east_branch [file dirname $name] 1
+    }
+}
+proc on_east_branch {inst} {
+    global east_branch
+    dict exists $east_branch [$inst getName]
 }
 
 # CLASSES
@@ -151,9 +168,14 @@ foreach inst [$block getInsts] {
         set class scan_link/other_leaf
         if {$kind eq "pin" && [clock_net [$source getInst]] eq [clock_net [[lindex $loads 0 1] getInst]]} {
             set class scan_link/same_leaf
+        } elseif {$kind eq "pin" && [on_east_branch [$source getInst]] && ![on_east_branch [[lindex $loads 0 1] getInst]]} {
+            set class scan_link/leaves_east_branch
         }
     } elseif {$kind eq "port" || ($kind eq "pin" && [string match input* [[$source getInst] getName]])} {
-        set class port_input
+        set class port_input/other
+        if {[llength [lsearch -all -inline -index 0 $loads pin]] && [on_east_branch [[lindex [lsearch -inline -index 0 $loads pin] 1] getInst]]} {
+            set class port_input/east
+        }
     } elseif {$kind eq "pin"} {
         set class register/[path_group $inst]
     } else {
