@@ -134,8 +134,8 @@ foreach {iterm net_name} [concat {*}$macro_clocks] {
     if {![dict exists $leaves $net_name]} {
         dict set leaves $net_name [clock_leaf_nets [$block findNet $net_name]]
     }
-    lassign [hang_macro_clock $iterm [dict get $leaves $net_name] $macro_clock_levels $macro_clock_buffer $macro_halo] name net level
-    lappend macro_buffers $name
+    lassign [hang_macro_clock $iterm [dict get $leaves $net_name] $macro_clock_levels $macro_clock_buffer $macro_halo $macro_clock_step] names net level
+    lappend macro_buffers {*}$names
     puts "CTS [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $net, $level levels above the leaves"
 }
 set_dont_touch [get_cells $macro_buffers]

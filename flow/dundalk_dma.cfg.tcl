@@ -66,6 +66,7 @@ set clock_leg_buffer BUFx16f_ASAP7_75t_SL
 set clock_leg_step 200.0            ;# most wire between two buffers of a clock leg
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_levels 2            ;# tree levels above the register leaves
+set macro_clock_step 40.0           ;# most wire, um, between two buffers of a macro's clock
 set scan_delay_buffer BUFx4_ASAP7_75t_SL
 set scan_balance_tolerance 12       ;# trees' mean arrivals in SHIFT, ps
 set core_tree_skew {-max_skew 40}               ;# -max_skew N bounds the main trees' own skew; empty leaves it to the tree builder

@@ -79,13 +79,24 @@ global_route -end_incremental
 # DETAILED ROUTE
 detailed_route -output_drc $layout_dir/5_route_drc.rpt
 
-# SHIFT HOLD ON EXTRACTED WIRES
+# HOLD ON EXTRACTED WIRES
 # Routed, the large core tree speeds up more than the global routes foretold,
 # and inputs into the smaller trees lost up to 20 ps of hold against the mean
 # arrival. Hold is repaired once more on extracted wires, and the changed nets
 # are routed again.
 load_extracted_parasitics $layout_dir/5_route_repair.spef
 global_route -start_incremental
+repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only
+
+# FULL was last repaired on global routes, and an SRAM input of the detector
+# domain came out 0.2 ps short at FF once extracted. FULL gets the same
+# round.
+set_mode FULL
+read_sdc $main_sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/5_route_repair.spef
+}
 repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental

@@ -249,11 +249,12 @@ proc driver_inst {net} {
     return NULL
 }
 
-# Hang a macro clock pin on a buffer of its own, fed from the tree net some
-# levels above the nearest register leaf. The buffer stands beside that net's
-# driver and drives a wire of its own to the pin, since at the far end of an
-# upper-level tree net its input edge came to over 100 ps.
-proc hang_macro_clock {iterm leaves levels cell halo} {
+# Hang a macro clock pin on buffers of its own, fed from the tree net some
+# levels above the nearest register leaf. The buffers stand in a line from
+# that net's driver to the pin, outside the halo, at most step apart: one
+# buffer beside the pin left its input edge at over 100 ps at the far end of
+# an upper-level tree net, and one beside the driver the pin's own edge.
+proc hang_macro_clock {iterm leaves levels cell halo step} {
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     lassign [$iterm getAvgXY] found x y
     set net [nearest_leaf $leaves $x $y]
@@ -266,15 +267,26 @@ proc hang_macro_clock {iterm leaves levels cell halo} {
     set box [$macro getBBox]
     set outside [expr {round(($halo + 1.0) * $dbu)}]
     set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside : [$box xMax] + $outside}]
+    set driver_x $x
+    set driver_y $y
     set driver [driver_inst $net]
     if {$driver ne "NULL"} {
         lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-        set x $driver_x
-        set y $driver_y
     }
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set count [expr {max(1, int(ceil(double($distance) / ($step * $dbu))))}]
     set name "clock_[string map {. _ [ _ ] _ \\ {}} [$macro getName]]_[[$iterm getMTerm] getName]"
-    insert_clock_buffer $name $cell $net [list $iterm] $x $y
-    return [list $name [$net getName] $level]
+    set names {}
+    set sink $iterm
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer_name [expr {$index ? "${name}_$index" : $name}]
+        set at_x [expr {$x + ($driver_x - $x) * $index / $count}]
+        set at_y [expr {$y + ($driver_y - $y) * $index / $count}]
+        set inst [insert_clock_buffer $buffer_name $cell $net [list $sink] $at_x $at_y]
+        set sink [$inst findITerm A]
+        lappend names $buffer_name
+    }
+    return [list $names [$net getName] $level]
 }
 
 # Clock pins of the registers and macros below a root net, through the tree's
