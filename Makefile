@@ -121,8 +121,12 @@ clock-report: $(LAYOUT_DIR)/final.def
 
 # The report must fail on copies of the tree stage with one core register's
 # clock behind eight delay cells, with the east branch behind four, and with
-# one leaf buffer made the weakest delay cell, each for its own reason, which
-# the undamaged tree stage does not show.
+# one leaf buffer made the weakest delay cell, each for its own reason. The
+# tree stage is timed on placement estimates, which already put the east
+# registers and the long clock legs over their limits, so those two cases
+# must also move their figure by at least 50 ps against the undamaged stage.
+clock_figure = sed -n 's/^CLOCK FULL  $(1).* $(2) *\(-\?[0-9][0-9.]*\).*/\1/p' $(3) | head -1
+
 clock-report-bad: $(LAYOUT_DIR)/4_cts.odb
 	mkdir -p $(CHECKS_DIR)
 	-CLOCK_STAGE=4_cts CLOCK_MODE=FULL $(layout_run) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_4_cts_report.log 2>&1
@@ -131,9 +135,6 @@ clock-report-bad: $(LAYOUT_DIR)/4_cts.odb
 	                     delay_east_branch:'^CLOCK FULL  east output registers .* over their limits' \
 	                     weak_clock_leaf:'^CLOCK FULL  slew slow .* pins over'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
-	  if grep -E "$$expected" $(CHECKS_DIR)/clock_4_cts_report.log; then \
-	    echo "the undamaged tree stage already fails as the case $$name should"; exit 1; \
-	  fi; \
 	  DAMAGED_ODB=$(CHECKS_DIR)/clock_$$name.odb $(layout_run) tests/cases/$$name.tcl > $(CHECKS_DIR)/clock_$$name.log 2>&1 \
 	      || { tail -20 $(CHECKS_DIR)/clock_$$name.log; exit 1; }; \
 	  grep -E '^(DELAYED|WEAKENED)' $(CHECKS_DIR)/clock_$$name.log; \
@@ -143,6 +144,18 @@ clock-report-bad: $(LAYOUT_DIR)/4_cts.odb
 	  fi; \
 	  grep -E "$$expected" $(CHECKS_DIR)/clock_$${name}_report.log; \
 	done
+	@before=$$($(call clock_figure,core,skew,$(CHECKS_DIR)/clock_4_cts_report.log)); \
+	after=$$($(call clock_figure,core,skew,$(CHECKS_DIR)/clock_delay_clock_leaf_report.log)); \
+	echo "core skew $$before ps undamaged, $$after ps with a delayed leaf"; \
+	awk -v a="$$before" 'BEGIN {exit !(a != "" && a <= 80)}' || { echo "the undamaged tree stage has no core skew within 80 ps"; exit 1; }
+	@before=$$($(call clock_figure,east output registers,least margin,$(CHECKS_DIR)/clock_4_cts_report.log)); \
+	after=$$($(call clock_figure,east output registers,least margin,$(CHECKS_DIR)/clock_delay_east_branch_report.log)); \
+	echo "east least margin $$before ps undamaged, $$after ps with the branch delayed"; \
+	awk -v a="$$before" -v b="$$after" 'BEGIN {exit !(a != "" && b != "" && b < a - 50)}' || { echo "the delayed branch did not move the east margin by 50 ps"; exit 1; }
+	@before=$$($(call clock_figure,slew slow,worst,$(CHECKS_DIR)/clock_4_cts_report.log)); \
+	after=$$($(call clock_figure,slew slow,worst,$(CHECKS_DIR)/clock_weak_clock_leaf_report.log)); \
+	echo "worst clock slew at SS $$before ps undamaged, $$after ps with a weak leaf"; \
+	awk -v a="$$before" -v b="$$after" 'BEGIN {exit !(a != "" && b != "" && b > a + 50)}' || { echo "the weak leaf did not raise the worst clock slew by 50 ps"; exit 1; }
 
 # Reduced copies of the final pictures for a run record: make run-pictures RUN=r07
 RUN ?= latest

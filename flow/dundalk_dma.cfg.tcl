@@ -82,7 +82,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # ROUTING
 set clock_layers M5-M7
 set route_hold_margin -0.1          ;# just under 0: no padding of ends that meet hold
-set extracted_hold_margin 2         ;# on extracted wires, for the sign-off timer's few ps
+set extracted_hold_margin 5         ;# on extracted wires, for the sign-off timer's few ps
 set east_shift_lead 10              ;# east branch ahead of the core tree's mean in SHIFT, ps
 set shift_hold_margin 0             ;# on global routes; east outputs pay for any SHIFT pad with FULL setup
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
