@@ -26,7 +26,7 @@ HANDOFF_TIMING_LOGS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(HAND
         handoff-lef-check handoff-lef-check-bad
 
 handoff-layout: $(HANDOFF_LAYOUT_VIEWS) handoff-netlist-check handoff-netlist-check-bad handoff-sdc-check \
-                handoff-lef-check handoff-lef-check-bad
+                handoff-sdc-check-bad handoff-lef-check handoff-lef-check-bad
 
 # GDS
 $(HANDOFF_DIR)/dundalk_dma.gds: $(HANDOFF_LAYOUT)/final.gds
@@ -86,14 +86,16 @@ $(HANDOFF_WORK)/timing_%.log: $(HANDOFF_DIR)/dundalk_dma.v $(HANDOFF_SPEF) $(HAN
 handoff-sdc-check: $(HANDOFF_TIMING_LOGS)
 	python3 flow/handoff/compare_slack.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def $(addprefix --sdc ,$(HANDOFF_SDC)) $(HANDOFF_TIMING_LOGS)
 
-# The check must fail on a copy of the FULL SDC whose core clock budgets
-# count from 20 ps after the mean arrival, so that inputs arrive and outputs
-# are due 20 ps later, and which sources sign-off's sdc.tcl at its end. The
-# worst setup path of FULL starts at a completion input and loses 20 ps at
-# both corners.
+# The check must fail on a copy of the FULL SDC whose core clock budgets are
+# 20 ps tighter, so that inputs arrive 20 ps later and outputs are due 20 ps
+# earlier, and which sources sign-off's sdc.tcl at its end. The worst setup
+# path of FULL passes an east port and loses 20 ps at both corners. The
+# budgets are tightened rather than moved, because a later origin gives the
+# outputs 20 ps, and an east output can hold the worst slack once the east
+# budgets count from the clock pin.
 $(HANDOFF_WORK)/bad/dundalk_dma_full.sdc: $(HANDOFF_DIR)/dundalk_dma_full.sdc
 	mkdir -p $(@D)
-	awk '/get_clocks \{pcie_gen5_clk\}/ && /-reference_pin/ {if ($$1 == "set_input_delay") $$2 += 20; if ($$1 == "set_output_delay") $$2 -= 20} 1' $< > $@
+	awk '/get_clocks \{pcie_gen5_clk\}/ && / -max / && ($$1 == "set_input_delay" || $$1 == "set_output_delay") {$$2 += 20} 1' $< > $@
 	echo "source /opt/signoff/sdc.tcl" >> $@
 
 $(HANDOFF_WORK)/bad/timing_FULL_%.log: $(HANDOFF_WORK)/bad/dundalk_dma_full.sdc $(HANDOFF_DIR)/dundalk_dma.v $(HANDOFF_SPEF) \
@@ -105,7 +107,7 @@ $(HANDOFF_WORK)/bad/timing_FULL_%.log: $(HANDOFF_WORK)/bad/dundalk_dma_full.sdc 
 handoff-sdc-check-bad: $(HANDOFF_WORK)/bad/timing_FULL_slow.log $(HANDOFF_WORK)/bad/timing_FULL_fast.log
 	if python3 flow/handoff/compare_slack.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT)/final.def --sdc $(HANDOFF_WORK)/bad/dundalk_dma_full.sdc $^ \
 	    > $(HANDOFF_WORK)/bad/sdc.log; then \
-	  cat $(HANDOFF_WORK)/bad/sdc.log; echo "the SDC check passed budgets 20 ps off the mean arrival"; exit 1; \
+	  cat $(HANDOFF_WORK)/bad/sdc.log; echo "the SDC check passed core clock budgets 20 ps tighter"; exit 1; \
 	fi
 	grep '^SDC .* FAIL' $(HANDOFF_WORK)/bad/sdc.log
 	grep -q '^SDC FULL slow setup FAIL' $(HANDOFF_WORK)/bad/sdc.log

@@ -44,6 +44,7 @@ file delete $raw
 # corners, and names its clock pin, so that the budgets follow each
 # corner's tree as sign-off's do. The arrivals come through sdc.tcl's own
 # procs, so that the registers and edges are the ones sign-off counts.
+# Budgets that count from the clock pin name no register and stay as read.
 proc central_register {clock} {
     lassign [::clock_arrival::measure $clock] name pins
     set arrivals {}
@@ -79,15 +80,28 @@ set references {}
 foreach {- clock pin} [regexp -all -inline -line {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $body] {
     dict set references $clock $pin
 }
+set pin_clocks {}
+foreach line [split $body \n] {
+    if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\]} $line -> clock]
+        && ![string match *-reference_pin* $line] && $clock ni $pin_clocks} {
+        lappend pin_clocks $clock
+    }
+}
 set header [list \
     "# Dundalk-DMA (dundalk_dma), $mode mode, constraints of the routed block" \
     "# Written from $sdc as read on the routed layout," \
     "# with its extracted parasitics and propagated clocks. Times in ps, loads" \
     "# in fF, as in the kit's Liberty." \
-    "#" \
-    "# Port budgets count from these register clock pins. Each is the register" \
-    "# of its clock whose early and late arrivals lie nearest the means over the" \
-    "# clock's registers at both corners:"]
+    "#"]
+if {[llength $pin_clocks]} {
+    lappend header "# Port budgets of [join $pin_clocks {, }] count from the clock edge at the clock pin."
+}
+if {[dict size $references]} {
+    lappend header \
+        "# [expr {[llength $pin_clocks] ? "Other port" : "Port"}] budgets count from these register clock pins. Each is the register" \
+        "# of its clock whose early and late arrivals lie nearest the means over the" \
+        "# clock's registers at both corners:"
+}
 dict for {clock first_pin} $references {
     lassign [central_register $clock] pin means distance
     set body [string map [list "\{$first_pin\}" "\{$pin\}"] $body]

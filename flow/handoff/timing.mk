@@ -12,9 +12,9 @@ VIEW_CHECK_SCRIPTS := flow/handoff/corner.tcl flow/handoff/liberty_files.tcl flo
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: handoff-timing liberty-check liberty-check-bad
+.PHONY: handoff-timing liberty-check liberty-check-bad east-arc-check east-arc-check-bad
 
-handoff-timing: $(VIEWS) liberty-check liberty-check-bad
+handoff-timing: $(VIEWS) liberty-check liberty-check-bad east-arc-check east-arc-check-bad
 
 # CONSTRAINTS WITHOUT DRIVERS
 # OpenSTA's timing model counts the clock port's driving cell into every arc,
@@ -52,12 +52,13 @@ $(HANDOFF_DIR)/dundalk_dma_%.lib $(VIEW_DIR)/model_%.lib: $(HANDOFF_LAYOUT)/fina
 # LIBERTY CHECK
 # Each view is timed as the one instance of a small top, under the port
 # constraints of flat timing of the routed netlist with the same SPEF, mode
-# and corner. The budgets count from a register inside the block, so the flat
-# run hands their reference arrivals to the top. Inputs are compared by slack,
-# outputs by arrival, since flat timing credits clock reconvergence between
-# the launching register and the reference, which no view can know. The
-# clock pins' tree paths are read from the view itself and compared with the
-# flat run's clock arrival at the port registers.
+# and corner. A budget that counts from a register inside the block goes to
+# the top as a plain delay with the flat run's arrival at that register, and
+# one that counts from the clock pin goes unchanged. Inputs are compared by
+# slack, outputs by arrival, since flat timing credits clock reconvergence
+# between the launching register and the reference, which no view can know.
+# The clock pins' tree paths are read from the view itself and compared with
+# the flat run's clock arrival at the port registers.
 $(VIEW_CHECK_DIR)/groups.tcl: rtl/dundalk_dma.sv flow/handoff/compare_views.py
 	mkdir -p $(@D)
 	python3 flow/handoff/compare_views.py ports $< $@ $(VIEW_CHECK_DIR)/top.v
@@ -119,3 +120,50 @@ liberty-check-bad: $(VIEW_CHECK_DIR)/flat_full_fast.log $(VIEW_CHECK_DIR)/top_fu
 	fi
 	grep '^full_fast .*FAIL' $(VIEW_BAD_DIR)/model_check.rpt
 	grep '^LIBERTY CHECK FAIL' $(VIEW_BAD_DIR)/model_check.rpt
+
+# EAST ARC CHECK
+# The east port is timed from the core clock pins in FULL and HALF. The
+# slow views' clock-to-output arcs are held to the output valid time after
+# the clock edge, and no east input may need hold from the clock pin. Inputs
+# that the sign-off configuration names as unread have no arcs.
+EAST_ARC_INPUTS := rtl/dundalk_dma.sv signoff/dundalk_dma.toml $(VIEW_SDC) flow/handoff/check_east_arcs.py flow/handoff/compare_views.py
+east_arc_check = python3 flow/handoff/check_east_arcs.py --rtl rtl/dundalk_dma.sv --signoff signoff/dundalk_dma.toml --sdc $(VIEW_SDC)
+
+east-arc-check: $(VIEWS) $(EAST_ARC_INPUTS)
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(east_arc_check) $(foreach name,$(VIEW_NAMES),--view $(name) $(HANDOFF_DIR)/dundalk_dma_$(name).lib) \
+	    > $(VIEW_CHECK_DIR)/east_arcs.rpt; status=$$?; cat $(VIEW_CHECK_DIR)/east_arcs.rpt; exit $$status
+
+# The check must fail on copies of the two FULL views, one with the
+# clock-to-output tables of pcie_rq_tvalid 400 ps later in the slow view, and
+# one with the hold tables of pcie_rq_tready 400 ps higher in the fast view.
+# Each copy must differ from its view, and the check must name both ports.
+view_raise = awk -v port=$(1) -v kind=$(2) -v clock=pcie_gen5_clk -v add=400 ' \
+    /^ *pin\("/ {split($$0, quoted, "\""); pin = quoted[2]; related = ""; type = ""} \
+    /^ *timing\(\)/ {related = ""; type = ""; table = 0} \
+    /^ *related_pin :/ {split($$0, quoted, "\""); related = quoted[2]} \
+    /^ *timing_type :/ {type = $$3; sub(/;$$/, "", type)} \
+    /^ *[a-z_]+\(/ && !/^ *values\(/ {table = $$0 ~ /^ *(cell_rise|cell_fall|rise_constraint|fall_constraint)\(/} \
+    pin == port && related == clock && type == kind && table && /^ *(values\()?"/ { \
+        rest = $$0; line = ""; \
+        while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+            line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + add); \
+            rest = substr(rest, RSTART + RLENGTH) \
+        } \
+        $$0 = line rest; raised++ \
+    } \
+    {print} END {exit !raised}'
+
+east-arc-check-bad: $(HANDOFF_DIR)/dundalk_dma_full_slow.lib $(HANDOFF_DIR)/dundalk_dma_full_fast.lib $(EAST_ARC_INPUTS)
+	mkdir -p $(VIEW_BAD_DIR)
+	$(call view_raise,pcie_rq_tvalid,rising_edge) $(HANDOFF_DIR)/dundalk_dma_full_slow.lib > $(VIEW_BAD_DIR)/late_full_slow.lib \
+	    || { echo "no clock-to-output table of pcie_rq_tvalid in the full_slow view"; exit 1; }
+	$(call view_raise,pcie_rq_tready,hold_rising) $(HANDOFF_DIR)/dundalk_dma_full_fast.lib > $(VIEW_BAD_DIR)/hold_full_fast.lib \
+	    || { echo "no hold table of pcie_rq_tready in the full_fast view"; exit 1; }
+	if $(east_arc_check) --view full_slow $(VIEW_BAD_DIR)/late_full_slow.lib --view full_fast $(VIEW_BAD_DIR)/hold_full_fast.lib \
+	    > $(VIEW_BAD_DIR)/east_arcs.rpt; then \
+	  cat $(VIEW_BAD_DIR)/east_arcs.rpt; echo "the east arc check passed a late output and an input that needs hold"; exit 1; \
+	fi
+	grep '^EAST .*FAIL' $(VIEW_BAD_DIR)/east_arcs.rpt
+	grep -q '^EAST full_slow *out max .* pcie_rq_tvalid .*FAIL$$' $(VIEW_BAD_DIR)/east_arcs.rpt
+	grep -q '^EAST full_fast *hold .* pcie_rq_tready .*FAIL$$' $(VIEW_BAD_DIR)/east_arcs.rpt

@@ -4,7 +4,8 @@ read_db $::env(VIEW_LAYOUT)
 read_spef -corner $corner $::env(VIEW_SPEF)
 
 # CONSTRAINTS
-# The port budgets count from the mean clock arrival of the built tree.
+# Port budgets with a reference register count from the mean clock arrival
+# of the built tree, and the others from the clock pin.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
