@@ -346,6 +346,35 @@ foreach pair $east_cells {
 }
 puts "CTS [llength $east_cells] east output registers and port buffers set to $east_output_flop and $east_port_buffer"
 
+# Hold repair in SHIFT padded east outputs by their hold against the mean
+# arrival, which every picosecond of their FULL setup from the pin pays for.
+# The nets from each east output register's first gate to its port are held
+# instead: in SHIFT the branch meets the core tree's mean, and the output
+# path alone covers that hold. The register's own output also feeds its scan
+# link and stays free.
+set east_nets 0
+foreach port $outputs {
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    while {$net ne "NULL"} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || [string match SDF* [[$driver getMaster] getName]]} break
+        $net setDoNotTouch 1
+        incr east_nets
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set source [driver_inst [$iterm getNet]]
+            if {$source ne "NULL" && ([string match SDF* [[$source getMaster] getName]] || [regexp {^(INV|BUF|NOR|AND)} [[$source getMaster] getName]])} {
+                if {[string match SDF* [[$source getMaster] getName]] || $next eq "NULL"} {
+                    set next [$iterm getNet]
+                }
+            }
+        }
+        set net $next
+    }
+}
+puts "CTS $east_nets nets on the east output paths held against hold repair"
+
 detailed_placement
 check_placement
 

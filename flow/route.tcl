@@ -86,7 +86,7 @@ detailed_route -output_drc $layout_dir/5_route_drc.rpt
 # are routed again.
 load_extracted_parasitics $layout_dir/5_route_repair.spef
 global_route -start_incremental
-repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $shift_extracted_hold_margin -hold_missed_only
 
 # FULL was last repaired on global routes, and an SRAM input of the detector
 # domain came out 0.2 ps short at FF once extracted. FULL gets the same
