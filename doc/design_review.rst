@@ -196,3 +196,109 @@ Review of later changes
      - After ``pcie_rst_n``, ``det_tready`` stays low until ``RATE`` is written
        and both muxes have finished their hand-over.
      - ``reset_mid`` (``pcie_rst_n`` in traffic in HALF)
+
+Review of the east port timed from the clock pins
+-------------------------------------------------
+
+The change for release 1.1 times the east port from the clock pins in FULL
+and HALF and clocks the east port registers from an early branch. Cases 19
+to 23 came with the work request. Cases 24 to 27 came from a reviewer who
+had no part in the change and worked the rewritten plan with the figures of
+release 1.0. Case 28 was found while the branch was first built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - East input hold from the pin cannot be avoided by early clocking. A
+       register on the mux output still sees the pin-to-root delay, and the
+       skew limit keeps the east registers near the rest of the tree, so
+       each east input needs about 150 ps of delay at FF.
+     - Serious
+     - Every east input carries hold delay from hold repair, sized at FF in
+       FULL; the two legs of the core mux give the same hold, so HALF needs
+       no more. Input setup at SS keeps its margin with the delay in.
+     - Sign-off input hold and setup in FULL and HALF at every corner; the
+       hold-buffer table (class ``port_input/east``)
+   * - 20
+     - 220 ps is not one figure for every east output. ``pcie_rq_tvalid``
+       and ``pcie_cpl_tready`` pass the reset-forcing gate after their
+       registers, and the derate moves clock-to-output and the buffer.
+     - Serious
+     - Sign-off's output setup from the pin decides. Each east output
+       register's insertion is reported against 320 ps (FULL) or 640 ps
+       (HALF) less its own derated output path.
+     - Sign-off output setup; the clock report's east check, which fails on
+       a copy with the branch delayed
+   * - 21
+     - The hand-off Liberty gives each clock pin one range over all its
+       registers. A top that balances the core pins by it makes the block's
+       pin lead the controller by 200 to 300 ps, and east input setup fails.
+     - Serious
+     - The views are checked by the east port arcs (clock-to-output at most
+       320 ps at SS in FULL and 640 ps in HALF, no positive input hold
+       requirement from the pin), and the integration notes say that the top
+       aligns the core clock pins with the controller's clock.
+     - The hand-off east arc check and its failing input
+   * - 22
+     - In SHIFT the branch keeps its lead, so a scan link from an east
+       register to a later leaf fails hold.
+     - Minor
+     - The branch takes its clock from a copy of the core OR3 whose scan
+       input is delayed, so in SHIFT it arrives at the core tree's mean;
+       remaining links are repaired and counted.
+     - Sign-off SHIFT hold; scan shift simulation; the hold-buffer table
+       (class ``scan_link/leaves_east_branch``)
+   * - 23
+     - Skew taken with a late derate at the latest register and an early one
+       at the earliest reads about 81 ps on the release 1.0 tree, against the
+       clock report's 67.7 ps.
+     - Minor
+     - The specification (Clock trees) states once how insertion and skew
+       are measured, and the clock report follows it. Derates between two
+       branches are left to sign-off's slack, with the common path credited.
+     - The clock report, and its failing input with one leaf delayed
+   * - 24
+     - The head-delay rule and the output budget leave no room: with the
+       main tree's latest register at 320 ps, skew puts the branch at 240 ps
+       or later, and the output path of about 85 ps then misses the 320 ps.
+     - Serious
+     - The main tree is made faster instead (clock gates moved to the middle
+       of their registers, a stronger OR3 and stronger tree buffers), and the
+       branch gets no head delay unless the skew asks for it.
+     - The clock report (core skew and the east check); sign-off output
+       setup
+   * - 25
+     - Nothing builds the fast output path. The layout's east outputs had an
+       SDFHx1 flop and an HB1xp67 delay cell as port driver, about 195 ps.
+     - Serious
+     - The flow sets every east output register to the fastest scan flop and
+       its port buffer to a strong SLVT buffer, both held against repair.
+     - Sign-off output setup; the clock report's east check
+   * - 26
+     - The clock report's slew limit was 60 ps at every corner, stricter than
+       the specification's 75 ps at SS, so a compliant tree would fail.
+     - Minor
+     - The report takes the specification's limit for each corner.
+     - The clock report, and its failing input with a weak leaf buffer
+   * - 27
+     - The integration notes still told the top to balance its tree to the
+       Liberty insertion and not to time the east port from the pin.
+     - Minor
+     - The notes are rewritten for the pin-timed east port.
+     - Reading of the integration notes against the hand-off SDC
+   * - 28
+     - In SHIFT the ports count from the mean clock arrival. The branch leads
+       that mean by about 45 ps at SS, so an east output's hold in SHIFT asked
+       for delay cells on the output path that cost its FULL setup from the
+       pin 10 to 20 ps.
+     - Serious
+     - The branch's OR3 copy delays its scan input only, so that the branch
+       meets the mean in SHIFT and keeps its lead in FULL and HALF.
+     - Sign-off output hold in SHIFT and output setup in FULL

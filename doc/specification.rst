@@ -473,9 +473,11 @@ about 145 x 205 um.
   the stream buffer.
 - APB registers and all scan pins along the south edge, ``scan_clk`` at the
   middle of that edge.
-- Clock roots. The core mux toward the east edge, between the stream buffer
-  and the east strip (see the east budget below), the detector mux near the
-  west edge and the APB mux near the south edge.
+- Clock roots. Each mux at the middle of its registers: the core mux near
+  the middle of the core, the detector mux near the west edge and the APB
+  mux near the south edge. The east branch starts at the core mux (Budgets,
+  East port). Each clock gate stands at the middle of the registers that it
+  gates, not beside its enable logic.
 - Power. M1 and M2 followpins, M8 and M9 straps with via stacks, signals on
   M1 to M7 only.
 
@@ -497,35 +499,93 @@ Budgets
 East port
 ~~~~~~~~~
 
-The controller sits beside its PHY across the die and takes 65% of the core
-period, so the east port keeps 350 ps in FULL less 30 ps of uncertainty.
+The controller sits beside its PHY across the die, takes 65% of the core
+period and sees the block at its clock pins. Both directions of the east port
+are therefore timed from the edge at the ``pcie_gen5_clk`` pin in FULL and at
+the ``pcie_gen4_clk`` pin in HALF, with no credit for the clock's insertion.
+The west and south ports keep their budgets from the registers' mean clock
+arrival, and in SHIFT every port does.
 
-An east output must be valid 320 ps after the clock edge at the
-``pcie_gen5_clk`` pin. With clocks propagated, the insertion delay to the
-output flop counts against this budget, and the clock-to-output and output
-buffer together take about 100 ps at the slow corner:
+Outputs. An east output must be valid 350 ps after the edge at the pin in
+FULL, less 30 ps of setup uncertainty, and 700 ps less 60 ps in HALF. At the
+slow corner, with the 5% late derate on every part:
 
 .. code-block:: text
 
-   insertion + clock-to-output + buffer <= 320 ps
-   insertion to east output flops       <= 220 ps
+   insertion + clock-to-output + gate after the register + output buffer and wire
+       <= 320 ps (FULL), 640 ps (HALF)
 
-This has three consequences:
+The fastest scan flop's clock-to-output, the inverter behind its QN output and
+the port buffer with its wire take about 80 ps. ``pcie_rq_tvalid`` and
+``pcie_cpl_tready`` pass the reset-forcing gate after their registers, about
+20 ps more. The insertion to the east output registers must therefore stay
+under about 240 ps, and each register's own limit is 320 ps less its own
+derated output path. The clock report gives every register's insertion
+against that limit, and sign-off's output setup from the pin decides.
 
-- The pin-to-root part (two gates and the wire) takes about 70 ps, which
-  leaves about 150 ps from the root to the east flops. The core mux must
-  therefore sit toward the east edge, not at the middle of the core sinks.
-- The rest of the core tree may be up to 80 ps later than the east flops
-  (the skew limit), so it must stay within 300 ps, under the 350 ps cap. The
-  east port flops may be clocked early within that limit.
-- On the input side the insertion helps setup but costs hold. An input with
-  0 ps minimum delay reaches a flop whose clock arrives 220 ps after the pin
-  edge, so east inputs need hold delay unless their flops are also clocked
-  early.
+Inputs. An east input may change at the edge at the pin (minimum delay 0)
+and is valid 650 ps after it in FULL (1,300 ps in HALF). Hold at every corner
+asks each input path to be longer than the insertion to its register, plus
+the register's hold time and 10 ps of uncertainty. At the fast corner, with
+the registers at about 140 ps, each input needs about 150 ps of delay; at
+the slow corner the delay cells give about twice as much and the tree
+about 1.65 times as much. Setup at the slow corner then leaves 1,000 +
+insertion - 650 - 30 ps less the setup time for the input path with that
+delay in it, about +100 ps in FULL. The delay sits on the input's own path between the port buffer and
+its register, a few delay cells an input for the 221 east input registers,
+in the east strip, clear of the stream-buffer banks' own pin strip. Both
+clock pins give the same hold, since the two legs of the core mux are built
+alike.
 
-The sign-off measures port budgets from the mean clock arrival at the
-registers and holds the port registers close to that mean. The budget from
-the pin is stricter, and it is the one that the controller sees.
+Early branch. The 616 east port registers (395 behind outputs, 221 behind
+inputs) are clocked by a branch of their own and the rest of the core domain
+by the main tree:
+
+- The branch starts at a copy of the core mux's OR3, fed by the same three
+  leg gates, so both see the same edge in FULL and HALF. A strong buffer
+  beside it drives the branch's own tree, which is built alone and not
+  balanced against the main tree.
+- The branch may lead the main tree's latest register by no more than the
+  skew limit (Clock trees). Small buffers ahead of its head delay it when it
+  would lead by more, and every picosecond of that delay comes off the
+  output budget.
+- In SHIFT the ports count from the mean clock arrival, so the branch's lead
+  would turn into hold delay on every east output, which its FULL budget
+  cannot pay. The scan input of the OR3 copy therefore passes delay buffers
+  of its own, so that in SHIFT the branch arrives at the core tree's mean.
+- Every east output register is the kit's fastest scan flop (SDFHx4, SLVT)
+  and every east port buffer a BUFx12f, held against repair, so that the
+  output path is about 75 ps at SS (about 90 ps through the reset-forcing
+  gate).
+- The registers that the branch clocks are found through the netlist (the
+  first registers behind the east inputs and the last before the east
+  outputs) and listed for sign-off as registers clocked apart for pin
+  timing.
+
+The two limits bound the main tree. With P the worst derated output path
+and s the branch's own spread, the main tree's latest register may arrive at
+most 80 + 320 - P - s ps after the pin edge, about 300 ps. The tree of
+release 1.0 reached 320 ps, so the main tree is made faster: each clock gate
+stands at the middle of its registers, the core mux's OR3 is the X4 size,
+since it drives both the main root and the branch, and the trees use the
+BUFx12, BUFx16f and BUFx24 SLVT buffers.
+
+The branch runs ahead of the main tree in FULL and HALF, and that moves
+other paths:
+
+- Stream-buffer read. The banks' clocks hang on the main tree two levels
+  above its leaves, and the east output registers capture the read data on
+  the branch. The capture is earlier than the bank's clock by up to the skew
+  limit, which the read budget below already carries as its skew row.
+- Paths into the output registers from the write engine's main-tree
+  registers lose the same lead, within that row too.
+- Paths out of the input registers into the main tree gain it for setup and
+  lose it for hold. Short ones get hold delay from the flow's hold repair,
+  and the hold-buffer table counts them by class.
+- Scan. In SHIFT the branch meets the core tree's mean, so scan links
+  leaving or entering the branch see about the main tree's own spread.
+  Hold repair in SHIFT buffers those that need it, and the hold-buffer table
+  counts them.
 
 West port
 ~~~~~~~~~
@@ -559,13 +619,44 @@ Clock trees
 ~~~~~~~~~~~
 
 Insertion from each clock pin through its mux is at most 350 ps in every mode,
-and skew at most 80 ps in the core and detector domains. We split the 350 ps
-into about 70 ps from pin to root (about 75 um of wire and two SLVT gates) and
-280 ps for the tree. A stock LVT tree of this size measured about 300 ps from
-its root, so the mux gates and clock buffers are SLVT and the trees are routed
-on M5 and above. A trial tree in every mode on the first floorplan checks the
-split before RTL freeze. The east port flops are held to the tighter figure
-above.
+and skew at most 80 ps in the core and detector domains. Both are measured
+once, in one way, by the clock report and here:
+
+- Arrivals are late arrivals at the slow corner, in each mode, on the
+  extracted wires of the routed layout, with the 5% late derate of the
+  constraints on every cell and wire of the clock path.
+- Insertion is the latest arrival at a register or macro clock pin of the
+  domain, counted from the clock pin.
+- Skew is the spread of the arrivals over the domain's registers. The macros'
+  clocks are hung early on purpose (two tree levels above the leaves) and
+  count for insertion, not skew.
+- The difference between an early and a late derate on two branches is
+  on-chip variation. Sign-off's slack times it on every path, with the
+  common path credited, and the skew figure does not repeat it. Taken that
+  way at the latest and the earliest register, the core domain of release
+  1.0 read about 81 ps against the report's 67.7 ps.
+
+The core domain has two parts since release 1.1: the main tree and the east
+branch. In FULL and HALF its skew is the main tree's latest arrival less the
+branch's earliest, and the branch is held within the limit by its head
+delay. The main tree is built with a bound of 40 ps on its own skew, so that
+the tree builder does not spend skew on timing and move the latest register
+later. The same trees run all three modes: in HALF the Gen4 leg replaces the
+Gen5 leg ahead of the OR3s, and in SHIFT the scan leg does. The scan legs of
+the other trees and of the east branch are balanced to the core tree's mean,
+so that the skew and insertion limits hold in every mode.
+
+We split the 350 ps into about 70 ps from pin to root (the leg buffer and two
+SLVT gates) and 280 ps for the tree. A stock LVT tree of this size measured
+about 300 ps from its root, so the mux gates and clock buffers are SLVT and
+the trees are routed on M5 and above.
+
+Clock slew at every pin of the clock network (port, leg buffers, mux gates,
+tree buffers, clock gates, register and macro clock pins) is at most 60 ps
+at the typical and fast corners and 75 ps at the slow corner, in every mode.
+Sign-off holds register clock pins to 60 ps at the typical corner; the slow
+figure is that limit scaled by the cells' slow-to-typical ratio of about
+1.25.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -791,8 +882,11 @@ rest:
   sources. No phase at either mux output is shorter than half the faster
   source's period, and the rings are byte-exact after the return to FULL.
 - The clock report script. Insertion from the clock pin and skew per domain
-  and mode, and the insertion at the east port flops against 220 ps.
-- Clock slew at every pin of the trees, at each corner and mode.
+  and mode (Clock trees), each east output register's insertion against its
+  own limit (Budgets, East port), and clock slew at every pin of the clock
+  network at each corner and mode. A copy of the tree stage with one leaf
+  delayed, one with the east branch delayed and one with a weak leaf buffer
+  must each fail it.
 - Utilization, the SLVT share and the floorplan rules (macro places and
   orientation, keep-outs, pin sides, port flops, chains, routing layers), the
   last in CI on the placed design.
