@@ -56,7 +56,7 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/6_eco.odb
 
-$(LAYOUT_DIR)/1_floorplan.sum: FORCE
+$(LAYOUT_DIR)/1_floorplan.sum: FORCE $(NETLIST)
 	$(call sums,$(LAYOUT_COMMON) $(NETLIST) flow/floorplan.tcl flow/lib/scan.tcl flow/lib/ports.tcl,LIBRARIES FLOORPLAN)
 
 $(LAYOUT_DIR)/2_pdn.sum: FORCE

@@ -131,15 +131,15 @@ one OR3 joins the two legs and the scan leg. A leg asks for its clock only
 after the other leg's enable has fallen, and all enables are masked by
 ``scan_mode``. The APB mux has the functional leg and the scan leg only. The
 clock thus crosses two gates from its pin to the tree root. Insertion from
-each clock pin through its mux is at most 350 ps, and at most 220 ps to the
-east output registers (the specification, Budgets). Record r07 measured
-265.4 ps at worst (APB tree, SHIFT) and 241.8 ps for the core tree in FULL,
-with 67.7 ps of skew in the core domain and 34.8 ps in the detector domain.
-The east port registers' mean clock arrival is 270.2 ps at SS in FULL
-(sign-off's figure, derates included), over the 220 ps of that budget. Sign-off
-measures the port budgets from that mean arrival and passes them, so the top
-must balance its tree to the clock pins' insertion in the Liberty views and
-not time the east port from the pin.
+each clock pin through its mux is at most 350 ps, and skew at most 80 ps in
+the core and detector domains (the specification, Clock trees).
+
+The 616 east port registers are clocked by an early branch of the core
+domain, taken from a copy of the core mux's OR3, so that the east port meets
+its budgets from the clock pins (next section). In FULL and HALF the branch
+leads the rest of the core tree by up to the skew limit. In SHIFT its scan
+input is delayed, so that it arrives at the core tree's mean. The figures of
+release 1.1 are in record r09.
 
 Both clocks of a pair must run whenever the block runs, the deselected one
 included. A hand-over needs edges of both legs, because the old leg's enable
@@ -195,10 +195,12 @@ Port budgets
 
 Each functional port group is timed against the clock of its interface, with
 the same share of the period outside the block for inputs and outputs. The
-table gives the budgets of the constraints of each mode. Delays count from the
-mean clock arrival at the block's registers of that clock, and the block holds
-its port registers close to that mean. The minimum input and output delay is
-0 ps everywhere.
+table gives the budgets of the constraints of each mode. East delays in FULL
+and HALF count from the edge at the block's clock pin (``pcie_gen5_clk``,
+``pcie_gen4_clk``). All other delays, and every delay in SHIFT, count from the
+mean clock arrival at the block's registers of that clock, and the block
+holds those port registers close to that mean. The minimum input and output
+delay is 0 ps everywhere.
 
 =====  ======================  =================  =================  ============
 Mode   Ports                   Clock              Outside the block  Inside
@@ -224,11 +226,22 @@ are constants in each mode (0 in FULL and HALF, 1 in SHIFT), and the top must
 hold them steady. In FULL and HALF ``scan_in`` and ``scan_out`` are bounded
 by one core period, like the resets.
 
-The budget from the clock pin is stricter than the one from the mean arrival,
-and it is the one that the controller sees. An east output must be valid
-320 ps after the edge at the ``pcie_gen5_clk`` pin (the specification,
-Budgets). The Liberty views carry the insertion to the port registers, so the
-top sees the budgets from the pin when it times against them.
+The east port is timed from the clock pins, as the controller sees it. An
+east output is valid 320 ps after the edge at the ``pcie_gen5_clk`` pin in
+FULL (640 ps after the ``pcie_gen4_clk`` edge in HALF), and an east input
+may change at that edge and is needed 650 ps (1,300 ps) after it. The top
+must therefore deliver the core clocks to the block's pins with the same
+edge as at the controller's own clock pins, and must not shift them to
+balance the block's internal insertion: the clock-tree figures of the core
+clock pins in the Liberty views describe the early branch, and a top that
+balanced its tree to them would make the block's pin lead the controller by
+some 200 ps and fail east input setup. Any skew between the controller's
+clock and the block's core clock pins comes off the controller's 65%.
+
+The west (``det_t*``) and south (``apb_p*``, ``irq*``) ports still count from
+the block's mean clock arrival. For them the top balances its tree to the
+clock-tree figures of ``det_25g_clk``, ``det_10g_clk`` and ``apb_clk`` in the
+Liberty views, as before.
 
 The east route between the block and the controller must not be pipelined.
 The controller takes each request beat into a skid of four beats, and the

@@ -42,8 +42,8 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 # EAST PORT BRANCH
 [[timing.offset]]
-name = ["u_wreng.u_rq.data_q[*]", "u_wreng.u_rq.header_q[*]", "u_wreng.u_rq.keep_q[*]", "u_wreng.u_rq.last_q", "u_wreng.u_rq.valid_q", "u_wreng.u_rq.ready_q",
-        "u_wreng.u_cpl.data_q[*]", "u_wreng.u_cpl.tag_q[*]", "u_wreng.u_cpl.status_q[*]", "u_wreng.u_cpl.valid_q", "u_wreng.u_cpl.ready_q"]
+name = ["u_wreng.u_rq.data_q[*]$*", "u_wreng.u_rq.header_q[*]$*", "u_wreng.u_rq.keep_q[*]$*", "u_wreng.u_rq.last_q$*", "u_wreng.u_rq.valid_q$*", "u_wreng.u_rq.ready_q$*",
+        "u_wreng.u_cpl.data_q[*]$*", "u_wreng.u_cpl.tag_q[*]$*", "u_wreng.u_cpl.status_q[*]$*", "u_wreng.u_cpl.valid_q$*", "u_wreng.u_cpl.ready_q$*"]
 reason = "the east port registers, the first behind each east input and the last before each east output, take their clock from an early branch off the core mux, ahead of the main core tree, because the east budgets count from the clock pins (the specification, Budgets, East port)"
 
 # SCAN

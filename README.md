@@ -9,43 +9,51 @@ write-pointer post. It is one flat ASAP7 block with ten SRAM macros, a 1.0 GHz
 core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4 and
 10G links), plus SHIFT for scan.
 
-![Routed layout](runs/pictures/layout_small.png)
+![Routed layout](runs/pictures/r09_final_layout.png)
 
-**Status: signed off (SIGNOFF PASS). Release 1.0 is commit `8d73367`.** The whole sign-off run of record r07 ran on a clean
-checkout of commit `3972765` with an empty `build/`. It gave SIGNOFF PASS with every check, every own check of `make signoff` passed, and its figures are recorded in `runs/signoff.csv`.
-The release run (`signoff run --release`) on a clean checkout of `8d73367`,
-the commit that adds that record, passed with the same figures (record r08).
+**Status: release 1.1 in progress; release 1.0 (`8d73367`) is the last
+release whose release run passed.** The locked limits now time the east port
+(`pcie_rq_*`, `pcie_cpl_*`) from the clock pins in FULL and HALF. The whole
+sign-off run of record r09, on a clean checkout of commit `9850f96` with an
+empty `build/`, passed 27 checks, slack among them (66 of 66), and wrote
+`runs/signoff.csv`. It ended in SIGNOFF FAIL on one error: the clocks check
+could not match the names of the registers clocked apart, whose patterns
+lacked the synthesized names' `$_DFF_P_` suffix. The patterns are fixed in
+the commit that holds the record, and the release run of release 1.1 runs on
+that commit; until it passes, nothing after release 1.0 is signed off.
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
 scan, power and the hand-off views) are in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from record r07, the whole sign-off run with `--record`
-and the project's own checks of `make signoff` on commit `3972765`, unless
-the row says otherwise. Later commits change only documents and records, and
-the hand-off rules in a way that leaves the views unchanged (`c36d3cb`).
+Every figure comes from record r09, the whole sign-off run with `--record`
+and the project's own checks of `make signoff` on commit `9850f96`, unless the
+row says otherwise.
 
-| Target | Limit | Measured (r07, `3972765`) |
+| Target | Limit | Measured (r09, `9850f96`) |
 |---|---|---|
-| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +57.8 ps (SS), worst hold +2.1 ps (FULL FF) |
-| Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items; worst slew 0.2424 ns |
-| Skew, core and detector domains, slow corner, every mode | <= 80 ps | 67.7 ps core, 34.8 ps detector (`make clock-report`) |
-| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 265.4 ps worst (APB tree, SHIFT) |
-| Insertion to the east port registers (the specification, Budgets) | <= 220 ps | not met: mean 270.2 ps at SS in FULL; sign-off's port budgets, taken from that mean, pass |
-| Switch simulation on the routed netlist | no phase under half the faster period, byte-exact rings | shortest phase 500 ps core, 640 ps detector; 6 rings byte-exact |
-| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,452 to 1,486 flops, 0 errors |
-| Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | pass |
-| SLVT share | <= 25% | 3.2% of 82,498 cells |
-| Utilization after placement (floorplan check) | <= 66% | 56.7% |
-| Static IR drop per rail | <= 2% | VDD 1.24%, VSS 1.58% |
-| Power on the workload run (TT) | reported | 106.7 mW, 72.8 mW of it in the macros |
-| DRC, LVS, routing | 0 | 0 violations, 0 router violations |
+| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +8.1 ps (SS, an east input), worst hold +2.5 ps (SHIFT FF) |
+| East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.6 ps (`pcie_cpl_tready`); HALF +332.8 ps |
+| East inputs, hold from the clock pin (FULL and HALF, every corner) | >= 0 | +10.8 ps at FF in FULL, +10.9 ps in HALF; input setup at SS +8.1 ps with the hold delay in |
+| Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items; worst slew 0.2653 ns |
+| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | own checks of the release run (pending); the flow's report on the same layout: 72.2 ps core in FULL, 30.2 ps in SHIFT, 14.2 ps detector |
+| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | own checks of the release run (pending); the flow's report on the same layout: 295.0 ps worst (core, SHIFT) |
+| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | own checks of the release run (pending); the flow's report: least margin +19.2 ps (`u_wreng.u_cpl.ready_q`) |
+| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | own checks of the release run (pending); the flow's report: 61.2 ps SS, 53.6 ps TT, 51.7 ps FF |
+| Switch simulation on the routed netlist | no phase under half the faster period, byte-exact rings | own checks of the release run (pending) |
+| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | own checks of the release run (pending) |
+| Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | own checks of the release run (pending) |
+| SLVT share | <= 25% | own checks of the release run (pending); the floorplan check on the tree stage: 5.3% |
+| Utilization after placement (floorplan check) | <= 66% | 57.9% (sign-off's placement figure) |
+| Static IR drop per rail | <= 2% | VDD 1.29%, VSS 1.58% |
+| Power on the workload run (TT) | reported | 107.3 mW, 72.8 mW of it in the macros |
+| DRC, LVS, routing | 0 | 0 violations, 0 router violations, 0 LVS faults |
 | Equivalence, final and synthesized netlists against the RTL | equal | pass (sign-off), and the tree stage's netlist proved in CI |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 (170.32 x 237.60 um) |
-| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,187 |
-| Hold buffers | as few as hold needs | 2,960 (212 um2), 884 on scan links; 11,802 before (record r06) |
+| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,187 (83,411 placed) |
+| Hold buffers | as few as hold needs | 4,412 (344.9 um2), 1,327 of them on the east inputs; 2,960 in release 1.0 |
 | Mutants caught, all modules and control logic | >= 85%, >= 70% | 29 of 30, 20 of 20 |
 | Line and branch coverage | >= 90% | 98.7%, 97.9% |
 
@@ -53,55 +61,51 @@ The mux combining gates have clock-gating checks in FULL and HALF at SS, TT
 and FF (the AND2 of each functional leg of the core and detector muxes and of
 the APB mux). SHIFT has none, because `scan_mode` holds every enable
 constant there; the scan shift simulation covers the scan leg instead (the
-specification, Modes). The SDC sets no clock slew limit, so clock slew is
-judged only against the Liberty limits in the electrical check.
+specification, Modes).
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface note, review table and integration notes
-  (`doc/`), with the cases of both reviews.
+  (`doc/`), with the cases of all three reviews.
 - Two Murphi models of the write engine's ring and descriptor protocol
   (`make model`, outside CI).
 - RTL of every unit at full size with `NUM_STREAMS` = 6, frozen at `8be9b0d`
   apart from the simulation-only assertion guards, and the testbench with
   twelve runs, coverage and mutants.
-- Constraints for FULL, HALF and SHIFT, synthesis, 16 scan chains stitched
-  again by clock leaf after the tree, hold repair from global routing on, a
-  scripted ECO stage, and a routed, filled layout and GDS.
-- The whole sign-off run of record r07 and `runs/signoff.csv` from it.
+- Constraints for FULL, HALF and SHIFT, the east port from the clock pins,
+  synthesis, 16 scan chains stitched again by clock leaf after the tree, the
+  east port registers on an early branch, hold repair from global routing
+  on, a scripted ECO stage, and a routed, filled layout and GDS.
+- The whole sign-off run of record r09 and `runs/signoff.csv` from it.
 - Own checks, each seen to fail on a bad input: floorplan, scan shift (clocks
   parked low and high), four-state reset, rate switch on the routed netlist,
-  SLVT share, clock skew and insertion, equivalence of the tree stage's
-  netlist with the RTL.
-- Hand-off views built by `make handoff` and checked (record r08).
-- Release 1.0: the release run on `8d73367` passed (record r08), and on that
-  clean checkout every own check of `make signoff` and every check of
-  `make handoff` passed again.
+  SLVT share, clock skew, insertion, east register insertion and clock slew,
+  equivalence of the tree stage's netlist with the RTL.
+- Hand-off views built by `make handoff` and checked, the east port arcs
+  included (record r09).
+- Release 1.0 (`8d73367`, record r08).
 
 Open:
 
+- Release 1.1: the release run has not run on the recorded commit yet.
 - One mutant survives, the re-arm position constant in the block builder,
   which no input sequence can show at a port (`tb/README.rst`, Mutants). The
   sign-off command accepts no open row for a check that passes, so it stands
   in the test plan only.
-- The east port registers' clock arrives at 270.2 ps on average (SS,
-  FULL), over the 220 ps that the specification's pin-referenced east budget
-  allows. The clock report does not judge it, nor clock slew at every tree
-  pin, although the specification's list of checks names both; sign-off's
-  electrical check holds every pin to the Liberty slew limit (worst clock
-  slew 44.3 ps).
-- 154 scan links and 185 register ends still need hold buffers, and about
-  1,460 buffered ends meet hold without their buffers once extracted; no
-  recovery of those buffers is made (record r06).
-- The stream-buffer banks' pin strip reads 122% in global routing (3.1% of
-  the die over 100%); detailed routing closes it with no violation (record
-  r06).
+- Margins are thin: FULL setup +8.1 ps at SS (an east output), worst hold
+  +2.5 ps, core skew 72.2 ps against 80 ps. The flow's own extraction
+  reads SHIFT's crossings from the detector side up to 6 ps better than
+  sign-off's, which the 8 ps SHIFT margin on extracted wires covers.
+- Hold buffers rose from 2,960 to 4,412: 1,327 delay the east inputs, and
+  the SRAM inputs doubled because the macro clocks now pass buffer chains.
+  No recovery of buffers that extracted wires no longer need is made.
+- The stream-buffer banks' pin strip reads 124% in global routing (3.0% of
+  the die over 100%); detailed routing closes it with no violation.
 - The two SPEF views carry the same extraction, because the kit's rules hold
-  one RC model, and the SDC views name a reference register for the port
-  budgets rather than a value, since one value cannot serve both corners
-  (record r08).
+  one RC model, and the SDC views name a reference register for the west,
+  south and SHIFT budgets rather than a value.
 - The cell count is 40% above the plan's 52,000 estimate (record r01).
 
 ## RTL freeze
