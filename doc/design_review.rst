@@ -221,9 +221,10 @@ release 1.0. Case 28 was found while the branch was first built.
        skew limit keeps the east registers near the rest of the tree, so
        each east input needs about 150 ps of delay at FF.
      - Serious
-     - Every east input carries hold delay from hold repair, sized at FF in
-       FULL; the two legs of the core mux give the same hold, so HALF needs
-       no more. Input setup at SS keeps its margin with the delay in.
+     - Every east input carries hold delay from hold repair, sized in FULL;
+       the two legs of the core mux give the same hold, so HALF needs no
+       more. 1,327 delay cells (125.6 um2); input setup at SS keeps +8.1 ps
+       with the delay in.
      - Sign-off input hold and setup in FULL and HALF at every corner; the
        hold-buffer table (class ``port_input/east``)
    * - 20

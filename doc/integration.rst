@@ -342,8 +342,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``,
-with checks of the supply netlist, the SDC, the LEF and the Liberty views. The slow corner is SS (0.63 V, 100 C, as in the run
-table) and the fast corner is FF.
+with checks of the supply netlist, the SDC, the LEF and the Liberty views.
+The Liberty views are also checked by the east port arcs: in the slow views
+no east output's clock-to-output from its core clock pin exceeds 320 ps
+(FULL) or 640 ps (HALF), and in FULL and HALF no east input has a positive
+hold requirement from the pin. The slow corner is SS (0.63 V, 100 C, as in
+the run table) and the fast corner is FF.
 
 ====================================  ================================================  ==================
 File                                  Contents                                          Mode and corner
@@ -356,8 +360,9 @@ File                                  Contents                                  
 ``dundalk_dma_slow.spef``             Extracted parasitics                              Slow
 ``dundalk_dma_fast.spef``             Extracted parasitics                              Fast
 ``dundalk_dma_full.sdc``,             The block's constraints after the tree, with      One mode each,
-``dundalk_dma_half.sdc``,             propagated clocks. Each budget names the          both corners
-``dundalk_dma_shift.sdc``             register clock pin nearest the mean arrival of
+``dundalk_dma_half.sdc``,             propagated clocks. The east budgets count from    both corners
+``dundalk_dma_shift.sdc``             the core clock pin; every other budget names the
+                                      register clock pin nearest the mean arrival of
                                       its clock at both corners
 ``dundalk_dma.lef``                   Abstract of 170.316 x 237.6 um. M1 to M7 are      All
                                       obstructed over the whole die, the signal pins
@@ -387,12 +392,11 @@ gates at 1 and the gated registers are otherwise left untimed.
 Open items
 ----------
 
-- Release 1.0 is commit ``8d73367``; its release run passed (record r08),
-  and the hand-off views of that layout are checked there.
-- The east port registers' clock arrives about 50 ps later than the 220 ps
-  that the pin-referenced east budget of the specification allows (see
-  Clocks). The top must balance its tree to the views' clock pins.
+- Release 1.0 is commit ``8d73367``; its release run passed (record r08).
+  Release 1.1 is the commit that holds record r09's figures; see the README
+  for its release run.
 - The two SPEF views carry the same extraction, and the SDC views name a
-  reference register for the port budgets instead of a value.
-- 2,960 hold buffers stand in the layout (record r06), 884 of them on scan
-  links.
+  reference register for the west, south and SHIFT budgets instead of a
+  value.
+- 4,412 hold buffers stand in the layout (record r09), 1,327 of them on the
+  east inputs.

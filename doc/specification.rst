@@ -531,7 +531,9 @@ the registers at about 140 ps, each input needs about 150 ps of delay; at
 the slow corner the delay cells give about twice as much and the tree
 about 1.65 times as much. Setup at the slow corner then leaves 1,000 +
 insertion - 650 - 30 ps less the setup time for the input path with that
-delay in it, about +100 ps in FULL. The delay sits on the input's own path between the port buffer and
+delay in it. The plan expected about +100 ps in FULL; hold repair sizes the
+delay at every corner, and the slow corner's own hold requirement leaves
++8.1 ps (record r09), the tightest setup of the block. The delay sits on the input's own path between the port buffer and
 its register, a few delay cells an input for the 221 east input registers,
 in the east strip, clear of the stream-buffer banks' own pin strip. Both
 clock pins give the same hold, since the two legs of the core mux are built
