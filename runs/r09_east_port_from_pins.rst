@@ -222,11 +222,19 @@ and 51.7 ps at FF.
 Hand-off views
 --------------
 
-``make handoff`` on the layout of commit ``a7e7862``, whose tree equals this
-one but for the hold margins, passed every check, the new east arc check
-included: in the slow views the worst east clock-to-output is 283.7 ps in
-FULL (limit 320) and 283.2 ps in HALF (limit 640), and no east input has a
-positive hold requirement (worst -9.0 ps in full_fast). The check fails on
-copies of the FULL views with one output's arc and one input's hold raised by
-400 ps, and on the release 1.0 views (443.2 ps, +204.6 ps). The views of the
-recorded layout are rebuilt after the release run.
+``make handoff`` on the recorded layout (the development build's
+``final.def``, byte-identical to the recording run's) passed every check and
+every failing-input run:
+
+- Supply netlist: 199,504 cells, each with VDD and VSS.
+- SDC: the six mode and corner runs within 2 ps of sign-off; a copy with the
+  core clock's budgets 20 ps tighter fails by 20.000 ps.
+- LEF: 1,211 signal pins, M8 and M9 supply shapes, M1 to M7 obstructed.
+- Liberty: 30 port groups and 32 clock pins of the six views within 5 ps of
+  flat timing.
+- East arcs: worst east clock-to-output 283.7 ps in full_slow (limit 320) and
+  283.3 ps in half_slow (limit 640); worst east hold requirement -74.6 ps
+  (full_slow), -10.3 ps (full_fast), -75.2 ps (half_slow) and -10.9 ps
+  (half_fast). Copies of the FULL views with ``pcie_rq_tvalid``'s
+  clock-to-output and ``pcie_rq_tready``'s hold raised by 400 ps fail, as do
+  the release 1.0 views (443.2 ps, +204.6 ps).
