@@ -238,3 +238,38 @@ every failing-input run:
   (half_fast). Copies of the FULL views with ``pcie_rq_tvalid``'s
   clock-to-output and ``pcie_rq_tready``'s hold raised by 400 ps fail, as do
   the release 1.0 views (443.2 ps, +204.6 ps).
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
+commit ``ff22341`` (the fixed patterns and the record) with an empty
+``build/``. The layout is byte-identical to the recording run's. The
+sign-off command took 98 minutes::
+
+  PASS  clocks       21 of 21 items passed
+    note: 616 listed registers are not held to the mean arrival
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS dundalk_dma: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Port registers of the detector and APB clocks stay within 9.6 ps and 7.1 ps
+of their mean, and register clock pins reach 38.8 ps of slew at TT. Every
+own check of ``make signoff`` passed on that checkout:
+
+- Four-state reset simulation on the RTL and the routed netlist, and its
+  failing run without ``pcie_rst_n``.
+- Switch simulation: shortest phase 500 ps at the core mux and 640 ps at the
+  detector mux, 6 rings byte-exact; its failing run shows 180 ps phases.
+- SLVT share 6.1% of 83,411 cells; its failing run 37.5% of 8 cells.
+- Scan shift of every chain, clocks parked low and high.
+- Clock report in FULL, HALF and SHIFT: core skew 72.9, 72.8 and 32.1 ps,
+  worst insertion 297.3 ps (SHIFT), all 395 east output registers within
+  their limits (least margin +19.1 ps in FULL), clock slew at most 61.1 ps
+  at SS, 53.5 ps at TT and 51.6 ps at FF; and its three failing inputs.
+- Floorplan and scan rules, chains of 1,452 to 1,486 flops with one lockup
+  latch.
+
+Not run here: CI on the final commit, and a single ``--record`` run that
+passes; the recorded figures come from the run on ``9850f96``, which the
+release run compared item by item.

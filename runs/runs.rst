@@ -21,6 +21,7 @@ r06  6ae94c7  routed, hold at route   +42.3     +352.2    +386.7     0    +2.0  
 r07  3972765  whole sign-off, PASS    +57.8     +355.4    +388.6     0    +2.1   none      0     82,498       14,623       2,960
 r08  8d73367  release run, PASS       +57.8     +355.4    +388.6     0    +2.1   none      0     82,498       14,623       2,960
 r09  9850f96  whole sign-off, 1 error  +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
+r09  ff22341  release run, PASS       +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC

@@ -11,40 +11,42 @@ core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4 and
 
 ![Routed layout](runs/pictures/r09_final_layout.png)
 
-**Status: release 1.1 in progress; release 1.0 (`8d73367`) is the last
-release whose release run passed.** The locked limits now time the east port
-(`pcie_rq_*`, `pcie_cpl_*`) from the clock pins in FULL and HALF. The whole
-sign-off run of record r09, on a clean checkout of commit `9850f96` with an
-empty `build/`, passed 27 checks, slack among them (66 of 66), and wrote
-`runs/signoff.csv`. It ended in SIGNOFF FAIL on one error: the clocks check
-could not match the names of the registers clocked apart, whose patterns
-lacked the synthesized names' `$_DFF_P_` suffix. The patterns are fixed in
-the commit that holds the record, and the release run of release 1.1 runs on
-that commit; until it passes, nothing after release 1.0 is signed off.
+**Status: signed off (SIGNOFF PASS). Release 1.1 is commit `ff22341`;
+release 1.0 is `8d73367`.** The locked limits now time the east port
+(`pcie_rq_*`, `pcie_cpl_*`) from the clock pins in FULL and HALF. The release
+run (`make signoff SIGNOFF_FLAGS=--release THREADS=8`) on a clean checkout of
+`ff22341` with an empty `build/` gave SIGNOFF PASS (29 checks, record 21 of
+21 against `runs/signoff.csv`), and every own check of `make signoff` passed
+(record r09). The recorded figures come from the whole run with `--record` on
+`9850f96`, whose layout is byte-identical: it passed 27 checks and stopped in
+the clocks check on the patterns of the registers clocked apart, which
+`ff22341` fixes.
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
 scan, power and the hand-off views) are in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from record r09, the whole sign-off run with `--record`
-and the project's own checks of `make signoff` on commit `9850f96`, unless the
-row says otherwise.
+Every figure comes from record r09: the sign-off figures from the release run
+on `ff22341` (equal to those of the recording run on `9850f96`, same layout),
+the other rows from the own checks of `make signoff` on that release
+checkout, unless the row says otherwise. Later commits change only documents
+and records.
 
-| Target | Limit | Measured (r09, `9850f96`) |
+| Target | Limit | Measured (r09, `ff22341`) |
 |---|---|---|
 | Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +8.1 ps (SS, an east input), worst hold +2.5 ps (SHIFT FF) |
 | East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.6 ps (`pcie_cpl_tready`); HALF +332.8 ps |
 | East inputs, hold from the clock pin (FULL and HALF, every corner) | >= 0 | +10.8 ps at FF in FULL, +10.9 ps in HALF; input setup at SS +8.1 ps with the hold delay in |
 | Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items; worst slew 0.2653 ns |
-| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | own checks of the release run (pending); the flow's report on the same layout: 72.2 ps core in FULL, 30.2 ps in SHIFT, 14.2 ps detector |
-| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | own checks of the release run (pending); the flow's report on the same layout: 295.0 ps worst (core, SHIFT) |
-| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | own checks of the release run (pending); the flow's report: least margin +19.2 ps (`u_wreng.u_cpl.ready_q`) |
-| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | own checks of the release run (pending); the flow's report: 61.2 ps SS, 53.6 ps TT, 51.7 ps FF |
-| Switch simulation on the routed netlist | no phase under half the faster period, byte-exact rings | own checks of the release run (pending) |
-| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | own checks of the release run (pending) |
-| Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | own checks of the release run (pending) |
-| SLVT share | <= 25% | own checks of the release run (pending); the floorplan check on the tree stage: 5.3% |
+| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 72.9 ps core in FULL, 72.8 ps in HALF, 32.1 ps in SHIFT; 13.8 ps detector (`make clock-report`) |
+| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 297.3 ps worst (core, SHIFT) |
+| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | all 395 within; least margin +19.1 ps FULL, +338.9 ps HALF (`u_wreng.u_cpl.ready_q`) |
+| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | 61.1 ps SS, 53.5 ps TT, 51.6 ps FF (sign-off: register clock pins 38.8 ps at TT) |
+| Switch simulation on the routed netlist | no phase under half the faster period, byte-exact rings | shortest phase 500 ps core, 640 ps detector; 6 rings byte-exact |
+| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,452 to 1,486 flops, clocks parked 0 and 1 |
+| Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | pass on the RTL and the routed netlist |
+| SLVT share | <= 25% | 6.1% of 83,411 cells |
 | Utilization after placement (floorplan check) | <= 66% | 57.9% (sign-off's placement figure) |
 | Static IR drop per rail | <= 2% | VDD 1.29%, VSS 1.58% |
 | Power on the workload run (TT) | reported | 107.3 mW, 72.8 mW of it in the macros |
@@ -78,24 +80,28 @@ Closed:
   synthesis, 16 scan chains stitched again by clock leaf after the tree, the
   east port registers on an early branch, hold repair from global routing
   on, a scripted ECO stage, and a routed, filled layout and GDS.
-- The whole sign-off run of record r09 and `runs/signoff.csv` from it.
+- The recording run and the release run of record r09, and
+  `runs/signoff.csv`.
 - Own checks, each seen to fail on a bad input: floorplan, scan shift (clocks
   parked low and high), four-state reset, rate switch on the routed netlist,
   SLVT share, clock skew, insertion, east register insertion and clock slew,
   equivalence of the tree stage's netlist with the RTL.
 - Hand-off views built by `make handoff` and checked, the east port arcs
   included (record r09).
-- Release 1.0 (`8d73367`, record r08).
+- Release 1.1 (`ff22341`, record r09) and release 1.0 (`8d73367`, record
+  r08).
 
 Open:
 
-- Release 1.1: the release run has not run on the recorded commit yet.
+- The recorded figures come from the run on `9850f96`, which stopped in the
+  clocks check; the release run on `ff22341` compared them (21 of 21) and
+  passed, but no single `--record` run has passed.
 - One mutant survives, the re-arm position constant in the block builder,
   which no input sequence can show at a port (`tb/README.rst`, Mutants). The
   sign-off command accepts no open row for a check that passes, so it stands
   in the test plan only.
 - Margins are thin: FULL setup +8.1 ps at SS (an east output), worst hold
-  +2.5 ps, core skew 72.2 ps against 80 ps. The flow's own extraction
+  +2.5 ps, core skew 72.9 ps against 80 ps. The flow's own extraction
   reads SHIFT's crossings from the detector side up to 6 ps better than
   sign-off's, which the 8 ps SHIFT margin on extracted wires covers.
 - Hold buffers rose from 2,960 to 4,412: 1,327 delay the east inputs, and
