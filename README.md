@@ -133,7 +133,10 @@ floorplan, placement, scan stitching and the clock tree, the floorplan check
 (and its run on a damaged copy, which must fail), the scan shift simulation
 and the equivalence check on the tree stage's netlist, and the sign-off
 command's early checks on the placed database. On a clean clone with an
-empty `HOME` it took 19 minutes with 4 threads.
+empty `HOME` it took 19 minutes with 4 threads at release 1.0; it has not
+been run here since the tree stage changed, though the early checks, the
+floorplan check and the tree stage's equivalence proof passed on the new
+tree.
 
 | Target | What it does |
 |---|---|
