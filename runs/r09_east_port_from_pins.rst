@@ -55,7 +55,11 @@ purpose) and counts them for insertion only.
 Attempts on the clock structure
 -------------------------------
 
-The condition that the review found (case 24) decides the structure: the
+These were development runs on working trees between commits ``c9e6539``
+and ``0151c4b``, each routed with ``make final`` and timed by the clock
+report or by ``signoff run --only slack``; the figures belong to those
+uncommitted states and are not reproducible from one commit. The condition
+that the review found (case 24) decides the structure: the
 main tree's latest register may be at most 80 + 320 - P - s ps after the pin
 edge, with P the worst east output path and s the branch's spread. Release
 1.0's main tree reached 320 ps. Each attempt was routed and timed:
@@ -199,9 +203,9 @@ Input hold, FULL FF         -145.2 ps          +10.8 ps
 Input hold, HALF FF         -144.3 ps          +10.9 ps
 Input hold, FULL SS         -198.7 ps          +84.2 ps
 Input setup, FULL SS        not measured       +8.1 ps
-East register insertion     282.9 to 289.6 ps  210.3 to 218.0 ps
-Core skew, FULL             51.6 ps            72.2 ps
-Core insertion, worst       334.5 ps (SHIFT)   295.0 ps (SHIFT)
+East register insertion     282.9 to 289.6 ps  209.9 to 218.2 ps
+Core skew, FULL             51.6 ps            72.9 ps
+Core insertion, worst       334.5 ps (SHIFT)   297.3 ps (SHIFT)
 Hold buffers                2,960 / 212.1 um2  4,412 / 344.9 um2
 Placed cells                82,498             83,411
 Cell area                   14,623 um2         14,860 um2
@@ -214,10 +218,8 @@ tightest path of the block: the hold repair sizes each east input's delay at
 the fast corner, and the delay cells are about twice as slow at the slow
 corner, where the branch's insertion is only about 1.5 times as long.
 
-The flow's own clock report on this layout (FULL): core 209.3 to 281.5 ps,
-skew 72.2 ps; detector skew 14.2 ps; every east output register within its
-limit, least margin +19.2 ps; clock slew at most 61.2 ps at SS, 53.6 ps at TT
-and 51.7 ps at FF.
+The last three rows of release 1.1 come from the clock report of the release
+run's own checks (below), on the same layout.
 
 Hand-off views
 --------------

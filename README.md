@@ -51,7 +51,7 @@ and records.
 | Static IR drop per rail | <= 2% | VDD 1.29%, VSS 1.58% |
 | Power on the workload run (TT) | reported | 107.3 mW, 72.8 mW of it in the macros |
 | DRC, LVS, routing | 0 | 0 violations, 0 router violations, 0 LVS faults |
-| Equivalence, final and synthesized netlists against the RTL | equal | pass (sign-off), and the tree stage's netlist proved in CI |
+| Equivalence, final and synthesized netlists against the RTL | equal | pass (sign-off, r09); the tree stage's netlist of this flow proved by `make equivalence` on the development build, byte-identical layout (CI not rerun) |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 (170.32 x 237.60 um) |
 | Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,187 (83,411 placed) |
