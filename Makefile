@@ -21,16 +21,18 @@ export FLOW_HOME THREADS NUM_STREAMS
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # checksum file covers the scripts and the sections of the settings that it
-# reads, and is rewritten only when a sum differs.
+# reads, and is rewritten only when a sum differs. A missing input file or
+# section stops the build instead of giving a sum without it.
 # Section names are written with underscores for spaces (POWER_GRID).
-section_sums = for section in $(1); do \
+section_sums = (for section in $(1); do \
 	head="\# $$(echo $$section | tr _ ' ')"; \
+	grep -qxF "$$head" $(SETTINGS) || { echo "$(SETTINGS): no section $$head" >&2; exit 1; }; \
 	awk -v head="$$head" '$$0 == head {on = 1; next} /^\# [A-Z][A-Z ]*$$/ {on = 0} on' $(SETTINGS) | sha256sum | sed "s/-$$/$$section/"; \
-	done
+	done)
 
 define sums
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(call section_sums,$(2)); echo "$(3)"; } > $@.new
+	@{ sha256sum $(1) && $(call section_sums,$(2)) && echo "$(3)"; } > $@.new || { rm -f $@.new; echo "$@: an input is missing" >&2; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

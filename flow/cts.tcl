@@ -273,16 +273,41 @@ unset_disable_timing -from B -to Y $mux_gates
 # Every picosecond of an east output's own path comes off the branch's room
 # under the budget, so its register takes the kit's fastest scan flop and
 # its port buffer a strong one, and repair leaves both as they are.
+proc port_net {block port} {
+    return [$block findNet [get_full_name [get_nets -of_objects $port]]]
+}
+
+proc is_scan_flop {inst} {
+    return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# The input of a gate on an east output path that leads back to the
+# register: the last one a scan flop drives, else the first one an inverter,
+# buffer, NOR or AND drives; NULL where there is none.
+proc east_path_input {inst} {
+    set next NULL
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [driver_inst [$iterm getNet]]
+        if {$source eq "NULL"} continue
+        if {[is_scan_flop $source]} {
+            set next [$iterm getNet]
+        } elseif {$next eq "NULL" && [regexp {^(INV|BUF|NOR|AND)} [[$source getMaster] getName]]} {
+            set next [$iterm getNet]
+        }
+    }
+    return $next
+}
+
 set east_cells {}
 set outputs [get_ports -filter "direction == output" {pcie_rq_* pcie_cpl_*}]
 foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {$inst eq "NULL" || ![is_scan_flop $inst]} continue
     lappend east_cells [list $inst $east_output_flop]
 }
 foreach port $outputs {
-    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-    set driver [driver_inst $net]
+    set driver [driver_inst [port_net $block $port]]
     if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
         lappend east_cells [list $driver $east_port_buffer]
     }
@@ -293,7 +318,7 @@ foreach port $outputs {
 # of QN and the inverted other input does the same in one stage.
 set gates 0
 foreach port $outputs {
-    set buffer [driver_inst [$block findNet [get_full_name [get_nets -of_objects $port]]]]
+    set buffer [driver_inst [port_net $block $port]]
     if {$buffer eq "NULL"} continue
     set gate [driver_inst [[$buffer findITerm A] getNet]]
     if {$gate eq "NULL" || ![string match AND2x* [[$gate getMaster] getName]]} continue
@@ -303,7 +328,7 @@ foreach port $outputs {
         set input_net [[$gate findITerm $pin] getNet]
         set driver [driver_inst $input_net]
         if {$driver ne "NULL" && [string match INVx* [[$driver getMaster] getName]] \
-                && [string match SDF* [[[driver_inst [[$driver findITerm A] getNet]] getMaster] getName]]} {
+                && [is_scan_flop [driver_inst [[$driver findITerm A] getNet]]]} {
             set inverter $driver
         } else {
             set side $input_net
@@ -354,23 +379,13 @@ puts "CTS [llength $east_cells] east output registers and port buffers set to $e
 # link and stays free.
 set east_nets 0
 foreach port $outputs {
-    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set net [port_net $block $port]
     while {$net ne "NULL"} {
         set driver [driver_inst $net]
-        if {$driver eq "NULL" || [string match SDF* [[$driver getMaster] getName]]} break
+        if {$driver eq "NULL" || [is_scan_flop $driver]} break
         $net setDoNotTouch 1
         incr east_nets
-        set next "NULL"
-        foreach iterm [$driver getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set source [driver_inst [$iterm getNet]]
-            if {$source ne "NULL" && ([string match SDF* [[$source getMaster] getName]] || [regexp {^(INV|BUF|NOR|AND)} [[$source getMaster] getName]])} {
-                if {[string match SDF* [[$source getMaster] getName]] || $next eq "NULL"} {
-                    set next [$iterm getNet]
-                }
-            }
-        }
-        set net $next
+        set net [east_path_input $driver]
     }
 }
 puts "CTS $east_nets nets on the east output paths held against hold repair"

@@ -82,8 +82,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # ROUTING
 set clock_layers M5-M7
 set route_hold_margin -0.1          ;# just under 0: no padding of ends that meet hold
-set extracted_hold_margin 5         ;# on extracted wires, for the sign-off timer's few ps
-set shift_extracted_hold_margin 8  ;# SHIFT's crossings from the detector side read up to 6 ps worse in sign-off
+set extracted_hold_margin 5         ;# FULL's round on extracted wires (SHIFT's is below), for the sign-off timer's few ps
+set shift_extracted_hold_margin 8  ;# SHIFT's round on extracted wires: its crossings from the detector side read up to 6 ps worse in sign-off
 set east_shift_lead 0               ;# east branch ahead of the core tree's mean in SHIFT, ps
 set shift_hold_margin 0             ;# on global routes; east outputs pay for any SHIFT pad with FULL setup
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
