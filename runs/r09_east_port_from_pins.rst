@@ -140,8 +140,8 @@ pin strip at 124% (122% in release 1.0) and 3.0% of the die over 100%
 SHIFT the branch arrives at the core tree's mean. The SRAM inputs doubled
 because the macro clocks now pass a chain of buffers and arrive later.
 
-The recording run
------------------
+The recording run on ``9850f96``
+--------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
 commit ``9850f96`` with an empty ``build/``. Make rebuilt synthesis and every
@@ -240,9 +240,16 @@ every failing-input run:
   (half_fast). Copies of the FULL views with ``pcie_rq_tvalid``'s
   clock-to-output and ``pcie_rq_tready``'s hold raised by 400 ps fail, as do
   the release 1.0 views (443.2 ps, +204.6 ps).
+- Corners: each Liberty view is written in a session that loads its own
+  corner alone (``flow/handoff/corner.tcl``), so the fast views carry fast
+  delays: worst east clock-to-output 187.7 ps in full_fast and 187.1 ps in
+  half_fast, against 283.7 and 283.3 ps in the slow views. The SDC views are
+  written with both corners loaded, but only to pick each reference
+  register, whose name they give; the delays they write are those of the
+  constraints as read.
 
-The release run
----------------
+The release run on ``ff22341``
+------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
 commit ``ff22341`` (the fixed patterns and the record) with an empty
@@ -272,6 +279,57 @@ own check of ``make signoff`` passed on that checkout:
 - Floorplan and scan rules, chains of 1,452 to 1,486 flops with one lockup
   latch.
 
-Not run here: CI on the final commit, and a single ``--record`` run that
-passes; the recorded figures come from the run on ``9850f96``, which the
-release run compared item by item.
+That release left two gaps: no single ``--record`` run had passed (the
+recorded figures came from the run on ``9850f96``, which the release run
+compared item by item), and CI had not run on the final commit.
+
+The recording run on ``110ad5d``
+--------------------------------
+
+Commit ``110ad5d`` tidies the flow without changing what it builds: the walk
+that holds the east output nets and the NOR2 rewrite share three small
+helpers, a stage's checksum now stops the build when an input file or a
+settings section is missing, and two hold margin comments name their mode.
+Its routed layout is byte-identical to the one above (same ``final.def``,
+790 held nets, one NOR2).
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+``110ad5d`` with an empty ``build/`` took 98 minutes in all (the sign-off
+command 88 of them) and passed, with every own check::
+
+  PASS  slack        66 of 66 items passed
+  PASS  clocks       21 of 21 items passed
+    note: 616 listed registers are not held to the mean arrival
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dundalk_dma: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+The ``runs/signoff.csv`` that it wrote is byte-identical to the one already
+committed, so ``110ad5d`` itself holds the record of a passing run. Its
+figures: setup +8.061 ps, hold +2.513 ps, 72,343 synthesized cells,
+cell area 14,860 um2, 778,690 um of wire, 107.25 mW. The own checks gave the
+figures listed above for the release run on ``ff22341``, line for line (clock
+report, switch, SLVT share, scan shift, four-state reset, floorplan and
+their failing inputs).
+
+CI (``.ci/run``) on a clean clone of ``110ad5d`` with an empty ``HOME`` and 4
+threads passed in 18 minutes, with the tree stage's equivalence proof
+(EQUIVALENT), the floorplan check and the early checks; it shared the
+machine with this recording run.
+
+The release run on ``110ad5d``
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a second clean checkout
+of ``110ad5d`` with an empty ``build/`` took 105 minutes in all (the sign-off
+command 95 of them; it ran beside the recording run's own checks and CI for
+its first minutes). The layout is byte-identical to the recording run's, and
+every own check passed again::
+
+  PASS  clocks       21 of 21 items passed
+    note: 616 listed registers are not held to the mean arrival
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS dundalk_dma: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Release 1.1 is ``110ad5d``.

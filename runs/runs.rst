@@ -20,14 +20,18 @@ r06  464f7dc  routed, chains by leaf  +67.3     +358.5    +387.2     0    +2.9  
 r06  6ae94c7  routed, hold at route   +42.3     +352.2    +386.7     0    +2.0   none      0     n/a          n/a          2,960
 r07  3972765  whole sign-off, PASS    +57.8     +355.4    +388.6     0    +2.1   none      0     82,498       14,623       2,960
 r08  8d73367  release run, PASS       +57.8     +355.4    +388.6     0    +2.1   none      0     82,498       14,623       2,960
-r09  9850f96  whole sign-off, 1 error  +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
+r09  9850f96  sign-off, clocks error  +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
 r09  ff22341  release run, PASS       +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
+r09  110ad5d  whole sign-off, PASS    +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
+r09  110ad5d  release run, PASS       +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
 check for r04, r07, r08 and r09. r09 ran against the limits that time the
-east port from the clock pins; its clocks check stopped on the offset list's
-names and every other check passed. Slack of r06 is the flow's own report on the final
-database; that of r04, r07 and r08 is the sign-off command's. r04, r07 and r08 passed
-all 66 slack items in every mode and corner. r05 reran only the IR,
+east port from the clock pins; its first recording run (``9850f96``) stopped
+in the clocks check on the offset list's names, with every other check
+passed, and the recording run on ``110ad5d`` passed, on the same layout.
+Slack of r06 is the flow's own report on the final database; that of r04,
+r07, r08 and r09 is the sign-off command's. r04, r07, r08 and r09 passed all
+66 slack items in every mode and corner. r05 reran only the IR,
 structure, crossings and electrical checks.

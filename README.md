@@ -11,29 +11,32 @@ core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4 and
 
 ![Routed layout](runs/pictures/r09_final_layout.png)
 
-**Status: signed off (SIGNOFF PASS). Release 1.1 is commit `ff22341`;
+**Status: signed off (SIGNOFF PASS). Release 1.1 is commit `110ad5d`;
 release 1.0 is `8d73367`.** The locked limits now time the east port
-(`pcie_rq_*`, `pcie_cpl_*`) from the clock pins in FULL and HALF. The release
-run (`make signoff SIGNOFF_FLAGS=--release THREADS=8`) on a clean checkout of
-`ff22341` with an empty `build/` gave SIGNOFF PASS (29 checks, record 21 of
-21 against `runs/signoff.csv`), and every own check of `make signoff` passed
-(record r09). The recorded figures come from the whole run with `--record` on
-`9850f96`, whose layout is byte-identical: it passed 27 checks and stopped in
-the clocks check on the patterns of the registers clocked apart, which
-`ff22341` fixes.
+(`pcie_rq_*`, `pcie_cpl_*`) from the clock pins in FULL and HALF. On a clean
+checkout of `110ad5d` with an empty `build/`, the recording run
+(`make signoff SIGNOFF_FLAGS=--record THREADS=8`) gave SIGNOFF PASS (28
+checks) with every own check passing, and wrote a `runs/signoff.csv`
+byte-identical to the committed one; the release run
+(`make signoff SIGNOFF_FLAGS=--release THREADS=8`) on another clean checkout
+of the same commit gave SIGNOFF PASS (29 checks, record 21 of 21), with
+every own check passing (record r09). An earlier release run
+on `ff22341`, with the same layout, also passed; its record came from a run
+that had stopped in the clocks check.
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
-scan, power and the hand-off views) are in `doc/integration.rst`.
+scan, power and the hand-off views) are the Dundalk-DMA integration notes in
+`doc/`.
 
 ## Targets and results
 
-Every figure comes from record r09: the sign-off figures from the release run
-on `ff22341` (equal to those of the recording run on `9850f96`, same layout),
-the other rows from the own checks of `make signoff` on that release
-checkout, unless the row says otherwise. Later commits change only documents
-and records.
+Every figure comes from record r09: the sign-off figures from the recording
+and release runs on `110ad5d`, the other rows from the own checks of the
+recording run, unless the row says otherwise. The runs on `ff22341` and
+`9850f96` gave the same figures on a byte-identical layout. Later commits
+change only documents and records.
 
-| Target | Limit | Measured (r09, `ff22341`) |
+| Target | Limit | Measured (r09, `110ad5d`) |
 |---|---|---|
 | Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +8.1 ps (SS, an east input), worst hold +2.5 ps (SHIFT FF) |
 | East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.6 ps (`pcie_cpl_tready`); HALF +332.8 ps |
@@ -51,7 +54,7 @@ and records.
 | Static IR drop per rail | <= 2% | VDD 1.29%, VSS 1.58% |
 | Power on the workload run (TT) | reported | 107.3 mW, 72.8 mW of it in the macros |
 | DRC, LVS, routing | 0 | 0 violations, 0 router violations, 0 LVS faults |
-| Equivalence, final and synthesized netlists against the RTL | equal | pass (sign-off, r09); the tree stage's netlist of this flow proved by `make equivalence` on the development build, byte-identical layout (CI not rerun) |
+| Equivalence, final and synthesized netlists against the RTL | equal | pass (sign-off, r09); the tree stage's netlist proved by `make equivalence` in CI on a clean clone of `110ad5d` |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 (170.32 x 237.60 um) |
 | Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,187 (83,411 placed) |
@@ -88,22 +91,20 @@ Closed:
   equivalence of the tree stage's netlist with the RTL.
 - Hand-off views built by `make handoff` and checked, the east port arcs
   included (record r09).
-- Release 1.1 (`ff22341`, record r09) and release 1.0 (`8d73367`, record
+- Release 1.1 (`110ad5d`, record r09) and release 1.0 (`8d73367`, record
   r08).
 
 Open:
 
-- The recorded figures come from the run on `9850f96`, which stopped in the
-  clocks check; the release run on `ff22341` compared them (21 of 21) and
-  passed, but no single `--record` run has passed.
 - One mutant survives, the re-arm position constant in the block builder,
-  which no input sequence can show at a port (`tb/README.rst`, Mutants). The
+  which no input sequence can show at a port (Testbench, Mutants). The
   sign-off command accepts no open row for a check that passes, so it stands
   in the test plan only.
-- Margins are thin: FULL setup +8.1 ps at SS (an east output), worst hold
-  +2.5 ps, core skew 72.9 ps against 80 ps. The flow's own extraction
-  reads SHIFT's crossings from the detector side up to 6 ps better than
-  sign-off's, which the 8 ps SHIFT margin on extracted wires covers.
+- Margins are thin: FULL setup +8.1 ps at SS (an east input with its hold
+  delay), worst hold +2.5 ps, core skew 72.9 ps against 80 ps. The flow's
+  own extraction reads SHIFT's crossings from the detector side up to 6 ps
+  better than sign-off's, which the 8 ps SHIFT margin on extracted wires
+  covers.
 - Hold buffers rose from 2,960 to 4,412: 1,327 delay the east inputs, and
   the SRAM inputs doubled because the macro clocks now pass buffer chains.
   No recovery of buffers that extracted wires no longer need is made.
@@ -113,6 +114,12 @@ Open:
   one RC model, and the SDC views name a reference register for the west,
   south and SHIFT budgets rather than a value.
 - The cell count is 40% above the plan's 52,000 estimate (record r01).
+- In SHIFT the east branch's delayed scan input arrives 15 ps after the core
+  tree's mean (307.2 against 291.9 ps on global routes), because its delay
+  buffers step about 20 ps; the core skew in SHIFT is 32.1 ps.
+- The patterns of the registers clocked apart in the sign-off configuration
+  end in `$*` and so rely on the synthesized register names' suffix; a
+  change of synthesis naming would make the clocks check fail, not pass.
 
 ## RTL freeze
 
@@ -133,10 +140,8 @@ floorplan, placement, scan stitching and the clock tree, the floorplan check
 (and its run on a damaged copy, which must fail), the scan shift simulation
 and the equivalence check on the tree stage's netlist, and the sign-off
 command's early checks on the placed database. On a clean clone with an
-empty `HOME` it took 19 minutes with 4 threads at release 1.0; it has not
-been run here since the tree stage changed, though the early checks, the
-floorplan check and the tree stage's equivalence proof passed on the new
-tree.
+empty `HOME` it took 18 minutes with 4 threads on `110ad5d`, beside a
+sign-off run on the same machine (record r09).
 
 | Target | What it does |
 |---|---|
@@ -155,8 +160,8 @@ in `flow/eco` in the order of their names.
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), the
-synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD and OpenSTA for pictures and the hand-off SPEF
+synthesis, layout, simulation and equivalence tools named in the Tools
+document in `tools/`, OpenROAD and OpenSTA for pictures and the hand-off SPEF
 and SDC, KLayout for the GDS merge, Verilator, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Everything that names a tool stands in
 `tools/`.
