@@ -384,7 +384,7 @@ The clock pins of each Liberty view carry the clock arrival at the registers
 that launch or capture the ports of that clock, not the spread over all
 registers of the tree. Like the arcs, these figures carry no derates. The
 views were written from the constraints without the driving cell, so the
-top's driver is counted once. Each view is written in a session that loads
+top's driver is counted once. Each view is written by a timer run that loads
 its own corner alone, so that a fast view carries no slow delay that would
 hide a hold miss at the top: ``pcie_cpl_tready``'s clock-to-output reads
 283.7 ps in the FULL slow view and 187.7 ps in the FULL fast view (record

@@ -240,7 +240,7 @@ every failing-input run:
   (half_fast). Copies of the FULL views with ``pcie_rq_tvalid``'s
   clock-to-output and ``pcie_rq_tready``'s hold raised by 400 ps fail, as do
   the release 1.0 views (443.2 ps, +204.6 ps).
-- Corners: each Liberty view is written in a session that loads its own
+- Corners: each Liberty view is written by a timer run that loads its own
   corner alone (``flow/handoff/corner.tcl``), so the fast views carry fast
   delays: worst east clock-to-output 187.7 ps in full_fast and 187.1 ps in
   half_fast, against 283.7 and 283.3 ps in the slow views. The SDC views are
@@ -288,7 +288,7 @@ The recording run on ``110ad5d``
 
 Commit ``110ad5d`` tidies the flow without changing what it builds: the walk
 that holds the east output nets and the NOR2 rewrite share three small
-helpers, a stage's checksum now stops the build when an input file or a
+procedures, a stage's checksum now stops the build when an input file or a
 settings section is missing, and two hold margin comments name their mode.
 Its routed layout is byte-identical to the one above (same ``final.def``,
 790 held nets, one NOR2).
