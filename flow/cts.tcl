@@ -273,32 +273,6 @@ unset_disable_timing -from B -to Y $mux_gates
 # Every picosecond of an east output's own path comes off the branch's room
 # under the budget, so its register takes the kit's fastest scan flop and
 # its port buffer a strong one, and repair leaves both as they are.
-proc port_net {block port} {
-    return [$block findNet [get_full_name [get_nets -of_objects $port]]]
-}
-
-proc is_scan_flop {inst} {
-    return [string match SDF* [[$inst getMaster] getName]]
-}
-
-# The input of a gate on an east output path that leads back to the
-# register: the last one a scan flop drives, else the first one an inverter,
-# buffer, NOR or AND drives; NULL where there is none.
-proc east_path_input {inst} {
-    set next NULL
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set source [driver_inst [$iterm getNet]]
-        if {$source eq "NULL"} continue
-        if {[is_scan_flop $source]} {
-            set next [$iterm getNet]
-        } elseif {$next eq "NULL" && [regexp {^(INV|BUF|NOR|AND)} [[$source getMaster] getName]]} {
-            set next [$iterm getNet]
-        }
-    }
-    return $next
-}
-
 set east_cells {}
 set outputs [get_ports -filter "direction == output" {pcie_rq_* pcie_cpl_*}]
 foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
@@ -377,6 +351,24 @@ puts "CTS [llength $east_cells] east output registers and port buffers set to $e
 # instead: in SHIFT the branch meets the core tree's mean, and the output
 # path alone covers that hold. The register's own output also feeds its scan
 # link and stays free.
+# The input of a gate on an east output path that leads back to the
+# register: the last one a scan flop drives, else the first one an inverter,
+# buffer, NOR or AND drives; NULL where there is none.
+proc east_path_input {inst} {
+    set next NULL
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [driver_inst [$iterm getNet]]
+        if {$source eq "NULL"} continue
+        if {[is_scan_flop $source]} {
+            set next [$iterm getNet]
+        } elseif {$next eq "NULL" && [regexp {^(INV|BUF|NOR|AND)} [[$source getMaster] getName]]} {
+            set next [$iterm getNet]
+        }
+    }
+    return $next
+}
+
 set east_nets 0
 foreach port $outputs {
     set net [port_net $block $port]

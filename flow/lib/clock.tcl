@@ -249,6 +249,11 @@ proc driver_inst {net} {
     return NULL
 }
 
+# The net on a top-level port, or NULL where none is connected.
+proc port_net {block port} {
+    return [[$block findBTerm [get_name $port]] getNet]
+}
+
 # Hang a macro clock pin on buffers of its own, fed from the tree net some
 # levels above the nearest register leaf. The buffers stand in a line from
 # that net's driver to the pin, outside the halo, at most step apart: one

@@ -7,6 +7,11 @@ proc scan_twin {master_name} {
     return ""
 }
 
+# Whether a cell is one of the kit's scan flops.
+proc is_scan_flop {inst} {
+    return [string match SDF* [[$inst getMaster] getName]]
+}
+
 # Whether an instance name falls under one of the patterns kept out of scan.
 proc scan_excluded {name patterns} {
     foreach pattern $patterns {
