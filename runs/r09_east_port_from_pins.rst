@@ -322,8 +322,8 @@ The release run on ``110ad5d``
 
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a second clean checkout
 of ``110ad5d`` with an empty ``build/`` took 105 minutes in all (the sign-off
-command 95 of them; it ran beside the recording run's own checks and CI for
-its first minutes). The layout is byte-identical to the recording run's, and
+command 95 of them; it ran beside the recording run's own checks for its
+first minutes). The layout is byte-identical to the recording run's, and
 every own check passed again::
 
   PASS  clocks       21 of 21 items passed
@@ -333,3 +333,21 @@ every own check passed again::
   rebuilt, levels, faults
 
 Release 1.1 is ``110ad5d``.
+
+The release run on ``b961dd0``
+------------------------------
+
+Commit ``b961dd0`` moves ``port_net`` (now the port's own net in the
+database) and ``is_scan_flop`` into the flow library and puts
+``east_path_input`` above the walk that uses it. Every stage rebuilt to
+byte-identical DEFs and routed netlist. CI (``.ci/run``) on a clean clone
+with an empty ``HOME`` and 4 threads passed in 20 minutes, with the tree
+stage's equivalence proof (EQUIVALENT). ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of ``b961dd0`` with
+an empty ``build/`` took 101 minutes, gave the same ``final.def`` and passed,
+with every own check::
+
+  PASS  clocks       21 of 21 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS dundalk_dma: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults

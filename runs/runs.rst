@@ -24,6 +24,7 @@ r09  9850f96  sign-off, clocks error  +8.1      +329.0    +388.4     0    +2.5  
 r09  ff22341  release run, PASS       +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
 r09  110ad5d  whole sign-off, PASS    +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
 r09  110ad5d  release run, PASS       +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
+r09  b961dd0  release run, PASS       +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC

@@ -20,7 +20,10 @@ checks) with every own check passing, and wrote a `runs/signoff.csv`
 byte-identical to the committed one; the release run
 (`make signoff SIGNOFF_FLAGS=--release THREADS=8`) on another clean checkout
 of the same commit gave SIGNOFF PASS (29 checks, record 21 of 21), with
-every own check passing (record r09). An earlier release run
+every own check passing (record r09). Commit `b961dd0` moves three flow procedures
+without changing what the flow builds (byte-identical stage outputs); its
+own release run also gave SIGNOFF PASS with every own check, and CI passed
+on it. An earlier release run
 on `ff22341`, with the same layout, also passed; its record came from a run
 that had stopped in the clocks check.
 
@@ -33,8 +36,8 @@ scan, power and the hand-off views) are the Dundalk-DMA integration notes in
 Every figure comes from record r09: the sign-off figures from the recording
 and release runs on `110ad5d`, the other rows from the own checks of the
 recording run, unless the row says otherwise. The runs on `ff22341` and
-`9850f96` gave the same figures on a byte-identical layout. Later commits
-change only documents and records.
+`9850f96` and the release run on `b961dd0` gave the same figures on a
+byte-identical layout. Later commits change only documents and records.
 
 | Target | Limit | Measured (r09, `110ad5d`) |
 |---|---|---|
