@@ -249,6 +249,9 @@ model:
 # GDS, netlists, SPEF, SDC and LEF, then the Liberty views, each with its check.
 -include $(wildcard flow/handoff/*.mk)
 
+# RELEASE 1.2
+include eco/eco.mk
+
 handoff: handoff-layout handoff-timing
 
 FORCE:
