@@ -14,8 +14,8 @@ MODES := FULL HALF SHIFT
 
 export FLOW_HOME THREADS NUM_STREAMS
 
-.PHONY: all synth floorplan pdn place scan cts route eco final views flow-ci check-floorplan check-floorplan-bad \
-        scan-sim equivalence clock-report timing pictures early signoff model ci handoff FORCE
+.PHONY: all synth floorplan pdn place scan cts route route-fixes final views flow-ci check-floorplan check-floorplan-bad \
+        scan-sim equivalence clock-report timing pictures early signoff signoff-base model ci handoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -56,7 +56,7 @@ place: $(LAYOUT_DIR)/3_place.odb
 scan: $(LAYOUT_DIR)/3b_scan.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
-eco: $(LAYOUT_DIR)/6_eco.odb
+route-fixes: $(LAYOUT_DIR)/6_eco.odb
 
 $(LAYOUT_DIR)/1_floorplan.sum: FORCE $(NETLIST)
 	$(call sums,$(LAYOUT_COMMON) $(NETLIST) flow/floorplan.tcl flow/lib/scan.tcl flow/lib/ports.tcl,LIBRARIES FLOORPLAN)
@@ -226,17 +226,26 @@ flow-ci: cts check-floorplan check-floorplan-bad scan-sim equivalence early
 early: $(LAYOUT_DIR)/3b_scan.odb
 	signoff run signoff/dundalk_dma.toml -j $(THREADS) --early $(LAYOUT_DIR)/3b_scan.def --out build/signoff_early
 
-ci:
+ci: eco-src
 	signoff run signoff/dundalk_dma.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	signoff run signoff/dundalk_dma_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci_eco
 	$(MAKE) flow-ci
 
 # SIGN-OFF
 # The whole sign-off rebuilds what it reads first, then runs the command and
-# the project's own checks, the scan shift on the routed netlist.
+# the project's own checks. make signoff signs off release 1.2, the ECO on
+# release 1.1's layout. make signoff-base signs off release 1.1 itself, with
+# the scan shift on its routed netlist.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final eco
+	status=0; \
+	signoff run signoff/dundalk_dma_eco.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	signoff run signoff/dundalk_dma.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
@@ -249,8 +258,6 @@ model:
 # GDS, netlists, SPEF, SDC and LEF, then the Liberty views, each with its check.
 -include $(wildcard flow/handoff/*.mk)
 
-# RELEASE 1.2
-include eco/eco.mk
 
 handoff: handoff-layout handoff-timing
 
@@ -280,9 +287,11 @@ $(CHECKS_DIR)/cells_%.v:
 # The check must fail when pcie_rst_n is never asserted.
 XPROP_PARTS := tests/cases/clock_source.sv tests/cases/xprop_tb.sv
 
-$(CHECKS_DIR)/xprop_rtl.f: rtl/files.f rtl/models.f $(XPROP_PARTS)
+XPROP_RTL ?= rtl/files.f rtl/models.f
+
+$(CHECKS_DIR)/xprop_rtl.f: $(XPROP_RTL) $(XPROP_PARTS)
 	mkdir -p $(@D)
-	{ cat rtl/files.f rtl/models.f; printf '%s\n' $(XPROP_PARTS); } > $@
+	{ cat $(XPROP_RTL); printf '%s\n' $(XPROP_PARTS); } > $@
 
 xprop: $(CHECKS_DIR)/xprop_rtl.f $(GATE_STAGE) $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v
 	$(call rtl_simulation,$(CHECKS_DIR)/xprop_rtl.f,xprop_tb,) > $(CHECKS_DIR)/xprop_rtl.log 2>&1 \
@@ -341,3 +350,6 @@ slvt-share-bad:
 	  cat $(CHECKS_DIR)/slvt_bad.log; echo "the SLVT check passed a netlist with 3 SLVT cells in 8"; exit 1; \
 	fi
 	grep '^SLVT share .* FAIL' $(CHECKS_DIR)/slvt_bad.log
+
+# RELEASE 1.2
+include eco/eco.mk

@@ -19,10 +19,27 @@ set block [ord::get_db_block]
 # cells and goes back once they are placed.
 remove_fillers
 set base_status [dict create]
+set fh [open $layout_dir/eco_base_cells.rpt w]
 foreach inst [$block getInsts] {
     dict set base_status [$inst getName] [$inst getPlacementStatus]
+    puts $fh [$inst getName]
 }
+close $fh
 global_route -start_incremental
+
+# An input port's net is taken behind its port buffer, and behind the
+# buffers that follow while they are the net's only load.
+proc behind_port_buffers {net} {
+    while {[llength [$net getBTerms]] || [llength [$net getITerms]] == 2} {
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
 
 proc eco_net {spec} {
     global block
@@ -31,6 +48,9 @@ proc eco_net {spec} {
     if {$kind eq "base"} {
         if {$net eq "NULL"} {
             error "base net $name is not in the layout"
+        }
+        if {[llength [$net getBTerms]]} {
+            return [behind_port_buffers $net]
         }
         return $net
     }

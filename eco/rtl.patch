@@ -9,7 +9,7 @@ diff -ruN a/rtl/dundalk_block.sv b/rtl/dundalk_block.sv
    input  logic [NUM_STREAMS-1:0]        rearm_req,
    input  logic [NUM_STREAMS-1:0][31:5]  rd_ptr,
    input  logic [NUM_STREAMS-1:0][3:0]   ring_log2,
-@@ -63,6 +64,11 @@
+@@ -63,6 +64,12 @@
    output logic [NUM_STREAMS-1:0]        block_open
  );
  
@@ -17,11 +17,12 @@ diff -ruN a/rtl/dundalk_block.sv b/rtl/dundalk_block.sv
 +  logic [NUM_STREAMS-1:0] beat;
 +  logic [NUM_STREAMS-1:0] idle_req;
 +  logic [NUM_STREAMS-1:0] flush_any;
++  logic [NUM_STREAMS-1:0] rearm_wait;
 +
    // FRONT TO EMITTER
    logic                 emit_room;
    logic                 item_valid;
-@@ -104,6 +110,27 @@
+@@ -104,6 +111,28 @@
    logic                 read_grant;
    logic [31:0]          read_data;
  
@@ -41,6 +42,7 @@ diff -ruN a/rtl/dundalk_block.sv b/rtl/dundalk_block.sv
 +    .stream_enable(stream_enable),
 +    .stream_err(stream_err),
 +    .block_open(block_open),
++    .rearm_wait(rearm_wait),
 +    .idle_req(idle_req)
 +  );
 +
@@ -49,7 +51,7 @@ diff -ruN a/rtl/dundalk_block.sv b/rtl/dundalk_block.sv
    dundalk_block_front #(
      .NUM_STREAMS(NUM_STREAMS)
    ) u_front (
-@@ -123,7 +150,7 @@
+@@ -123,7 +152,7 @@
      .ing_det_rst(ing_det_rst),
      .stream_enable(stream_enable),
      .stream_err(stream_err),
@@ -58,10 +60,37 @@ diff -ruN a/rtl/dundalk_block.sv b/rtl/dundalk_block.sv
      .rearm_req(rearm_req),
      .rd_ptr(rd_ptr),
      .ring_log2(ring_log2),
+@@ -132,6 +161,7 @@
+     .lenerr_pulse(lenerr_pulse),
+     .badtid_pulse(badtid_pulse),
+     .block_open(block_open),
++    .rearm_wait(rearm_wait),
+     .emit_room(emit_room),
+     .item_valid(item_valid),
+     .item_stream(item_stream),
+diff -ruN a/rtl/dundalk_block_front.sv b/rtl/dundalk_block_front.sv
+--- a/rtl/dundalk_block_front.sv
++++ b/rtl/dundalk_block_front.sv
+@@ -35,6 +35,7 @@
+   output logic [NUM_STREAMS-1:0]        lenerr_pulse,
+   output logic                          badtid_pulse,
+   output logic [NUM_STREAMS-1:0]        block_open,
++  output logic [NUM_STREAMS-1:0]        rearm_wait,       // a re-arm waits for the open fragment to end
+ 
+   // ITEMS TO THE EMITTER
+   input  logic                          emit_room,
+@@ -276,6 +277,7 @@
+   // A re-arm waits for the end of the stream's open fragment. A flush goes at once and is
+   // armed in the stream state if it finds a fragment open.
+   assign rearm_ready = rearm_pending & ~frag_open_now;
++  assign rearm_wait = rearm_pending;
+   assign flush_ready = flush_pending;
+   assign inject = |{reset_pending, rearm_ready, flush_ready};
+ 
 diff -ruN a/rtl/dundalk_block_idle.sv b/rtl/dundalk_block_idle.sv
 --- a/rtl/dundalk_block_idle.sv
 +++ b/rtl/dundalk_block_idle.sv
-@@ -0,0 +1,65 @@
+@@ -0,0 +1,68 @@
 +// Idle timer that asks for a stream's flush once the stream has sent no beat for the set time.
 +module dundalk_block_idle #(
 +  parameter int NUM_STREAMS = 8
@@ -73,6 +102,7 @@ diff -ruN a/rtl/dundalk_block_idle.sv b/rtl/dundalk_block_idle.sv
 +  input  logic [NUM_STREAMS-1:0]        stream_enable,
 +  input  logic [NUM_STREAMS-1:0]        stream_err,
 +  input  logic [NUM_STREAMS-1:0]        block_open,
++  input  logic [NUM_STREAMS-1:0]        rearm_wait,
 +  output logic [NUM_STREAMS-1:0]        idle_req
 +);
 +
@@ -100,9 +130,11 @@ diff -ruN a/rtl/dundalk_block_idle.sv b/rtl/dundalk_block_idle.sv
 +  // IDLE COUNTS
 +  // A tick compares the count as it stands before the tick adds to it, so the
 +  // request comes between 256 N and 256 (N + 1) cycles after the last beat.
++  // No request is raised while a re-arm waits: the open block is then the one
++  // that the error lost, and a flush would publish it.
 +  for (genvar s = 0; s < S; s++) begin : g_stream
 +    assign idle_req[s] = tick & ~beat[s] & limit_on & (idle_ticks_q[s] >= idle_limit)
-+                       & stream_enable[s] & ~stream_err[s] & block_open[s] & ~requested_q[s];
++                       & stream_enable[s] & ~stream_err[s] & block_open[s] & ~rearm_wait[s] & ~requested_q[s];
 +
 +    always_ff @(posedge clk) begin
 +      if (rst) begin

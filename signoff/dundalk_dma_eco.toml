@@ -11,6 +11,40 @@ synth = "build/eco/synth/dundalk_dma.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# RELEASE 1.1 LAYOUT
+# The ECO starts from release 1.1's final layout, rebuilt from the base flow.
+[frozen]
+start = "build/layout/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_block.u_idle.*", "u_regs.idle_flush_q*",
+    "_080766_", "_080767_", "_082931_", "_089871_", "_089872_", "_089873_", "_089874_", "_089875_",
+    "_089876_", "_089877_", "_089878_", "_089879_", "_089880_", "_089881_", "_089882_", "_089883_",
+    "_089884_", "_089910_", "_089911_", "_089912_", "_089913_", "_089914_", "_089915_", "_089916_",
+    "_089917_", "_098276_", "_098362_", "_098363_", "_098401_", "_098402_", "_098403_", "_098404_",
+    "_098405_", "_098406_", "_098407_", "_098408_", "_098409_", "_098410_", "_098422_", "_098423_",
+    "_098489_", "_098490_", "_098491_", "_098492_", "_098493_", "_098494_", "_098495_", "_098496_",
+    "_098497_", "_098498_", "_098499_", "_098500_", "_098511_", "_098549_", "_098550_", "_098655_",
+    "_104872_", "_104891_", "_104892_", "_104902_", "_104903_", "_104932_", "_104942_", "_104944_",
+    "_104945_", "_104946_", "_104947_", "_104951_", "_104952_", "_104953_", "_104971_", "_104972_",
+    "_104973_", "_104974_", "_105005_", "_105006_", "_105007_", "_105008_", "_105145_", "_106578_",
+    "_106579_", "_112446_", "_112460_", "_112461_", "_112462_", "_112463_", "_112464_", "_112465_",
+    "_112466_", "_112467_", "_112468_", "_112469_", "_112470_", "_112542_", "_112553_", "_112594_",
+    "_112595_", "_112596_", "_112719_", "_112935_", "_113084_", "_113091_", "_113092_", "_113093_",
+    "_113445_", "_113446_", "_113447_", "_113448_", "_113449_", "_118036_", "_118037_", "_118038_",
+    "_118039_", "_118040_", "_118041_", "_118042_", "_118043_", "_118044_", "_118045_", "_118116_",
+    "_118117_", "_118118_", "_118119_", "_118120_", "_118122_", "_118215_", "_118216_", "_118217_",
+    "_118218_", "_118219_", "_118220_", "_118221_", "_118222_", "_118223_", "_118400_", "_118401_",
+    "_118466_", "hold15031", "hold15146", "hold15156"]
+reason = "the idle timer's and IDLE_FLUSH's new scan flops are new sinks of the core and APB trees; the other names are the gates and hold buffers of the changed registers' old input cones, which the ECO removes as dead once those registers take their new cones (make eco-removed lists them)"
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # MODES
 [[mode]]
 name = "FULL"
