@@ -80,7 +80,7 @@ $(eval $(call eco_repair,HALF,eco_full,final))
 $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/final.odb
 
 # GDS
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py
 	LAYOUT_DIR=$(ECO_LAYOUT) klayout -zz -r flow/gds.py > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
 
 eco: $(ECO_LAYOUT)/final.gds

@@ -36,10 +36,12 @@ set aspect [expr {$height / $width}]
 verdict outline [expr {abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     [format "core %.2f x %.2f um, height over width %.3f (%.2f)" $width $height $aspect $aspect_ratio]
 
+# Fill and decap cells placed after routing are not counted.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $filler_cells} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
