@@ -303,3 +303,140 @@ release 1.0. Case 28 was found while the branch was first built.
      - The branch's OR3 copy delays its scan input only, so that the branch
        meets the mean in SHIFT and keeps its lead in FULL and HALF.
      - Sign-off output hold in SHIFT and output setup in FULL
+
+Review of the idle flush
+------------------------
+
+Release 1.2 adds the idle flush as an ECO on release 1.1's routed database.
+Cases 29 to 33 came from the review of the change's plan. A second review
+worked cases 34 to 36 through the new sections of the notes and the
+specification, partly in simulation on a patched copy of the RTL. Case 34 is
+fixed on one of its two routes only, and the other route stays an open item
+of the integration notes. Case 36 is documented and not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The timer fired a tick early. With N = 1, a last beat in cycle 255 and
+       the shared tick in cycle 256 gave a flush one cycle after the beat. A
+       request at the N-th tick comes 256 (N - 1) + 1 to 256 N cycles after
+       the beat, not in the stated window.
+     - Serious
+     - A tick raises the request when it finds the count already at N or
+       more. The count saturates at 255, and a beat in a tick's cycle clears
+       it.
+     - ``closing`` at N = 1 with the last beat at both tick phases, and at
+       N = 255 once
+   * - 30
+     - The trigger either stalled the FIFO or lost the flush. A request held
+       as a level while a fragment is paused keeps the pending flush set, the
+       flush item injected and the ingest ready low, so ``det_tready`` falls
+       for every stream. A one-cycle request when the count reaches N is lost
+       after a disable, a new N and a re-enable with the count already past N.
+     - Serious
+     - A requested bit per stream, set with the request and cleared by the
+       stream's next beat. The request needs the count at N or more, N not 0,
+       the stream enabled and not in error, its block open and the bit clear.
+     - ``closing`` with a pause in mid-fragment, and with a disable, a new N
+       and a re-enable
+   * - 31
+     - An idle-flush run would be the bench's thirteenth. The bench has
+       twelve runs, sign-off's most, and an extra bench does not count at a
+       release, so the new logic's coverage, mutants and gate simulation
+       would rest on runs that never write ``IDLE_FLUSH``.
+     - Serious
+     - The cases are folded into ``closing``, every run stays under 40 s
+       together, and the release 1.1 testbench, unpatched, runs on the
+       changed RTL and on the ECO's netlist.
+     - Sign-off's bench, gate simulation, coverage and mutants on the ECO's
+       configuration; the release 1.1 testbench on the changed design
+   * - 32
+     - New flops off the scan chains failed the floorplan and scan check.
+       Synthesis maps every flop to one with a scan twin, and the check fails
+       on any plain flop outside the clock muxes, so the new flops would
+       fail it as plain flops. On the tree stage of the base layout the check
+       never sees the ECO.
+     - Serious
+     - The new flops are scan flops spliced into chains on their own clock
+       leaves, fed from the scan enable tree, with the chains still
+       balanced. The check and the scan shift simulation run on the ECO's
+       final database.
+     - The floorplan and scan check and the scan shift simulation on the
+       ECO's layout
+   * - 33
+     - The timer could start requests during a rate change. With N = 8
+       (about 2.1 us in FULL) and a block open, software stops the
+       aggregator, sees the request port idle and writes ``RATE.HALF``. The
+       timer's padding, table, trailer and pointer post then leave during the
+       hand-over or the retraining, when the east port registers get no clock
+       edge.
+     - Serious
+     - Before writing ``RATE``, software flushes every stream and waits for
+       ``STATUS[3]`` to read 0 and for the pointer post. The interface and
+       integration notes state it.
+     - ``switch``, whose procedure flushes every stream before each ``RATE``
+       write; the interface note (Resets and rate changes)
+   * - 34
+     - A timer flush published the block that an error had lost. Stream 2
+       (``RING_LOG2`` 5, N = 8) had 224 bytes in its open block and a
+       fragment paused after a first beat that completed the 256-byte
+       window, when its descriptor read timed out. After ``CLEAR_ERROR``,
+       ``STATUS.ERROR`` fell as soon as the stream buffer held no slot of the
+       stream, while the front still held the block open and its re-arm
+       waited for the fragment's end. The timer fired at core cycle 2926,
+       the block posted ``WR_PTR`` 800 over ring bytes 0 to 255 that were
+       never written, and the next block posted 192. A close armed before
+       the error (N = 1, ``TIMEOUT`` 100, request at cycle 1134) outlived it
+       the same way. With the block's data off a window boundary it was
+       drained, but it took a sequence number, so the first block after the
+       re-arm carried sequence 1.
+     - Serious
+     - The first route is fixed. The front brings out its re-arm pending
+       bits (``rearm_wait``), and the timer raises no request while the
+       stream's re-arm waits. The second route is open in release 1.2. Its
+       fix lies in release 1.1's error handling, either dropping an armed
+       close at the re-arm or holding ``STATUS.ERROR`` until the front has
+       discarded the block, and either changes the next-state logic of
+       several hundred registers, beyond an ECO of at most 1,000 cells.
+       Release 1.1 has the same with ``FLUSH``. Software waits for the end
+       of the open fragment, or applies ``det_rst_n``, before
+       ``CLEAR_ERROR`` (the interface note, Error state). The wait keeps
+       the block from being published, but the block still takes a
+       sequence number.
+     - The block-closing run, with a paused fragment whose block data ends
+       on a 256-byte window boundary, across an error and re-arm at N = 8.
+       The second route by this case only, listed in the integration notes'
+       open items
+   * - 35
+     - The rate-change flush overtook fragments in the ingest FIFO, since
+       injected items go ahead of FIFO beats. With the east port held, a
+       ``FLUSH`` closed the block of the fragment in progress at core cycle
+       1812, and the FIFO's next fragment opened a new block at 1813. With
+       N = 0, as on release 1.1, ``STATUS[3]`` read 1 on all 20 reads over
+       the next 20 us, so the step never ended. A stream in error with its
+       block open never gets the post that the step waits for.
+     - Minor
+     - The documents are fixed. The request stream goes idle, which empties
+       the FIFO, before the ``FLUSH`` writes, and only streams whose
+       ``STATUS[0]`` reads 0 and ``STATUS[3]`` reads 1 are flushed.
+     - ``switch``, which follows this procedure
+   * - 36
+     - The idle count runs while the front is stalled. With N = 1 and the
+       east held until the FIFO filled, stream 0's request came at core
+       cycle 1390 with its beats still in the FIFO. The block closed after
+       the fragment in progress (cycle 3046), and the FIFO's next fragment
+       opened a new block (3047). Any east stall of more than 256 (N + 1)
+       cycles, 0.5 us in FULL for N = 1, closes every open block.
+     - Minor
+     - None in the RTL. The count is of ticks since the block builder last
+       took a beat of the stream, as specified. The interface note's Idle
+       flush now says so, and Accesses that meet has a row for a stall
+       longer than the window.
+     - The interface note (Idle flush, Accesses that meet)

@@ -147,12 +147,26 @@ must fall on the old clock before the new leg's chain can rise on the new
 clock. The rate is changed as the interface note (Resets and rate changes)
 gives it:
 
-#. Stop the detector traffic and let the request stream go idle.
+#. Stop the detector traffic at fragment ends.
+#. Let the request stream go idle. The ingest FIFO is then empty.
+#. Write ``FLUSH`` to every stream whose ``STATUS[0]`` reads 0 and
+   ``STATUS[3]`` reads 1. Wait until ``STATUS[3]`` reads 0 and the pointer
+   post has arrived for each of them.
 #. Check that both clocks of each pair are running. They keep running
    through the hand-over.
 #. Write ``RATE.HALF`` (1 for Gen4 and 10G, 0 for Gen5 and 25G).
 #. Wait until ``RATE.READY`` reads 1. ``det_tready`` is low until then.
 #. Start the traffic again on the new clocks.
+
+Step 3 is new in release 1.2. With no block open outside the streams in
+error, the idle timer cannot start a flush, whose beats would otherwise leave
+during the hand-over or the retraining, when the east port registers get no
+clock edge. The ``FLUSH`` writes must wait for the end of step 2, because a
+flush goes ahead of the fragments still in the FIFO and the next of them
+would open a new block, so ``STATUS[3]`` would stay 1. A stream in error is left out, because its timer is off while
+it is in error and while its re-arm waits, and its block would close with no
+pointer post. Step 3 does no harm on release 1.1 either, once the FIFO is
+empty.
 
 The interface note names no retraining step. Whatever the top does to the
 links for the new rate must be done with traffic stopped and both clocks of
@@ -180,14 +194,16 @@ Pin             Edge   Minimum  Effect when applied alone (the interface note)
                                 ``pcie_rq_tvalid`` and ``pcie_cpl_tready`` are
                                 low while it is asserted, and ``det_tready``
                                 stays low until ``RATE`` is written and
-                                ``RATE.READY`` is set.
+                                ``RATE.READY`` is set. ``IDLE_FLUSH`` returns
+                                to 0, so the idle flush is off until software
+                                writes it again.
 ``det_rst_n``   west   100 ns   Empties the ingest FIFO and closes each open
                                 fragment as a length error. ``det_tready`` is
                                 low while it is asserted. Blocks, rings and
-                                registers are kept.
+                                registers are kept, the idle timer too.
 ``apb_rst_n``   south  100 ns   Resets the APB interface and the interrupt
-                                state only. The rate, the rings and the traffic
-                                are not affected.
+                                state only. The rate, the rings, the traffic
+                                and the idle timer are not affected.
 ==============  =====  =======  ================================================
 
 Port budgets
@@ -256,10 +272,10 @@ Scan
 ----
 
 The block has 16 scan chains, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths below are from the chains report of the tree
-stage, where the chains are stitched again by clock leaf. They hold 23,669
-flops. The clock muxes' enable flops and the reset synchronizers are not
-scanned.
+``scan_out[i]``. The lengths below are release 1.1's, from the chains report
+of the tree stage, where the chains are stitched again by clock leaf. They
+hold 23,669 flops. The clock muxes' enable flops and the reset synchronizers
+are not scanned.
 
 =================================  ===============================  ======
 Chains                             Tree                             Length
@@ -277,6 +293,13 @@ Chain 5 is the only chain that crosses trees. It passes from
 latch at (48.98, 15.39) um. The kit's scan flops have a QN output only, so
 each link inverts, and the pattern tool must take the inversion from the
 netlist.
+
+Release 1.2 splices its 70 new scan flops into these chains, each on its own
+clock leaf. The 62 core flops join core chains, and the 8 flops of
+``IDLE_FLUSH`` join the APB stretch of chain 5. The chains keep their
+length balance, and their lengths are in record r10 (idle flush ECO). The
+top's scan patterns must be generated from the netlist of the release it
+uses, since the chains of the two releases differ.
 
 In SHIFT the top holds ``scan_mode`` and ``scan_en`` at 1 and drives
 ``scan_clk``. ``scan_mode`` closes the functional legs and opens the scan leg
@@ -341,13 +364,13 @@ The worst drops sit at the ingest register files on the west side.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/handoff``,
-with checks of the supply netlist, the SDC, the LEF and the Liberty views.
-The Liberty views are also checked by the east port arcs: in the slow views
-no east output's clock-to-output from its core clock pin exceeds 320 ps
-(FULL) or 640 ps (HALF), and in FULL and HALF no east input has a positive
-hold requirement from the pin. The slow corner is SS (0.63 V, 100 C, as in
-the run table) and the fast corner is FF.
+``make handoff`` writes the views of release 1.1's routed block into
+``build/handoff``, with checks of the supply netlist, the SDC, the LEF and the
+Liberty views. The Liberty views are also checked by the east port arcs: in
+the slow views no east output's clock-to-output from its core clock pin
+exceeds 320 ps (FULL) or 640 ps (HALF), and in FULL and HALF no east input
+has a positive hold requirement from the pin. The slow corner is SS (0.63 V,
+100 C, as in the run table) and the fast corner is FF.
 
 ====================================  ================================================  ==================
 File                                  Contents                                          Mode and corner
@@ -393,12 +416,45 @@ the kit's sequential Liberty whose falling clock-gate arc has no condition on
 ``SE``, as sign-off does, because ``scan_en`` holds the ``SE`` pin of all clock
 gates at 1 and the gated registers are otherwise left untimed.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the idle flush (the interface note, Idle flush) as an ECO on
+release 1.1's routed database. The new cells take free sites, no base cell
+moves, and the clock tree is release 1.1's apart from its new sinks (the
+specification, Idle flush, ECO). For the top this means:
+
+- The ports, pins and outline are those of release 1.1. The pin tables above
+  hold for both releases, and the LEF's pins equal release 1.1's.
+- The top's software adds the flush step before each ``RATE`` write
+  (Clocks). Before ``CLEAR_ERROR`` it waits until the aggregator has ended
+  the stream's open fragment, or applies ``det_rst_n`` (the interface note,
+  Error state). With ``IDLE_FLUSH`` at its reset value 0, release 1.2
+  behaves at the ports as release 1.1, except that a write to 0x028 while a
+  stream is enabled is refused with ``apb_pslverr``.
+- The hand-off views of release 1.2 (GDS, both netlists, SPEF, the SDC of
+  each mode, LEF, the Liberty view of each mode and corner) are rebuilt from
+  the ECO's layout. Their figures are in record r10, and the figures in the
+  sections above are release 1.1's.
+- Release 1.1's views stay valid for a top that keeps release 1.1. The two
+  releases' views must not be mixed in one top.
+
 Open items
 ----------
 
 - Release 1.0 is commit ``8d73367``; its release run passed (record r08).
   Release 1.1 is the commit that holds record r09's figures; see the README
-  for its release run.
+  for its release run. Release 1.2 is recorded in record r10.
+- A close armed before a stream's error, by the idle timer or by ``FLUSH``,
+  outlives the error if ``CLEAR_ERROR`` comes before the stream's paused
+  fragment ends (the design review, case 34). The lost block is then
+  published over stale ring bytes if its data ends on a 256-byte window
+  boundary, and otherwise takes a block sequence number. Release 1.1 has the
+  same with ``FLUSH``. The fix lies in release 1.1's error handling and is
+  too large for the ECO, so the top's software waits for the fragment's end
+  before ``CLEAR_ERROR`` (the interface note, Error state). The wait keeps
+  the block from being published, but the block still takes a sequence
+  number.
 - The two SPEF views carry the same extraction, and the SDC views name a
   reference register for the west, south and SHIFT budgets instead of a
   value.

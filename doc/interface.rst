@@ -8,6 +8,9 @@ The block's internals are in the specification.
 ``NUM_STREAMS`` (S below) is the number of stream contexts. It is a parameter
 of the RTL with a legal range of 6 to 12, and the delivered block has S = 6.
 
+The note describes release 1.2. Release 1.1 is the same except that it lacks
+the idle flush (Idle flush), as the sections below state where it matters.
+
 Ports
 -----
 
@@ -122,17 +125,17 @@ Bits        Field      Meaning
 
 The block sends three kinds of request:
 
-===============  ====================================================  ======
-Request          Content                                               Beats
-===============  ====================================================  ======
-Data write       A slot of ring data, 32 to 256 bytes, 32-byte aligned  1 to 8
+===============  =======================================================  ======
+Request          Content                                                  Beats
+===============  =======================================================  ======
+Data write       A slot of ring data, 32 to 256 bytes, 32-byte aligned    1 to 8
                  and never across a 256-byte boundary. ``tkeep`` is
                  all ones.
-Pointer post     Memory write of one dword, the stream's new ``WR_PTR``,    1
+Pointer post     Memory write of one dword, the stream's new ``WR_PTR``,  1
                  to ``WPTR_ADDR``. ``tkeep`` is 0x01.
-Descriptor read  Memory read of 32 bytes (length 8) from the stream's      1
+Descriptor read  Memory read of 32 bytes (length 8) from the stream's     1
                  descriptor table, ``tkeep`` 0, data 0.
-===============  ====================================================  ======
+===============  =======================================================  ======
 
 The completion stream has a normal valid and ready handshake. Each read is
 answered by one completion of one beat:
@@ -255,7 +258,52 @@ to it, its entry gets the length-error bit, ``LENERR_COUNT`` counts it and
 same way.
 
 A block is also closed by ``CTRL.FLUSH``, at the end of the stream's open
-fragment if one is open. Flushing a stream with no open block does nothing.
+fragment if one is open, and in release 1.2 by the idle timer below.
+Flushing a stream with no open block does nothing.
+
+Idle flush
+~~~~~~~~~~
+
+The idle timer closes the open block of a stream once N ticks have passed
+since the block builder last took a beat of the stream from the ingest FIFO.
+N is ``IDLE_FLUSH[7:0]``, and N = 0 turns the timer off. One free-running
+prescaler, reset by ``pcie_rst_n``, gives a tick every 256 core cycles for
+all streams. Each stream counts its ticks whatever happens to the beat
+afterwards, and the count saturates at 255. A beat of the stream in a tick's
+cycle clears the count, and that tick does not count. A beat is taken from
+the FIFO a few core cycles after its handshake at the west port, or later
+while the FIFO holds a backlog. The ticks also run while the block builder
+takes no beat at all, during an east stall or a table-window hold (a first
+beat waiting until the tables of its stream's earlier blocks have been read),
+even for a stream whose beats wait in the FIFO.
+
+A tick raises the stream's request when the count as it stood before the tick
+is N or more, and
+
+- N is not 0,
+- the stream is enabled and not in error,
+- no re-arm of the stream is waiting, which it does from ``CLEAR_ERROR``
+  until the block lost in the error is discarded at the end of the open
+  fragment (Error state),
+- its block is open (``STATUS[3]`` reads 1),
+- no beat of the stream is taken in that cycle,
+- the stream's requested bit is clear.
+
+The request sets the requested bit. The stream's next beat clears it, and so
+does ``pcie_rst_n``. The request has the effect of a ``FLUSH`` write. The
+block closes at once, or at the end of the open fragment if one is open, with
+its padding, table beat, trailer beat and pointer post.
+
+The request is therefore raised 256 N + 1 to 256 (N + 1) core cycles after
+the cycle of the stream's last beat, once per idle spell, and the block's
+closing beats follow a few cycles later. In HALF the core clock runs at
+500 MHz, so the window is twice as long in time as in FULL. A fragment that
+pauses for longer than the window does not hold the FIFO. The request only
+arms the close for the fragment's end, and beats of every stream go on being
+taken.
+
+Release 1.1 has no idle timer. Its blocks close by the rules above and by
+``FLUSH`` only.
 
 Sustained rates
 ~~~~~~~~~~~~~~~
@@ -293,6 +341,10 @@ Offset   Name          Type   Fields
 0x01C    ERR_ENABLE    RW     enables ``ERR_STATUS`` bits onto ``irq[1]``
 0x020    BADTID_COUNT  RO     [15:0] dropped fragments with a bad stream number,
                               saturating; any write clears it
+0x028    IDLE_FLUSH    RW     [7:0] N, idle time in ticks of 256 core cycles, reset
+                              value 0; 0 turns the idle flush off. Bits 31:8 read
+                              0. Written only while every stream is disabled.
+                              Release 1.2 only
 =======  ============  =====  ======================================================
 
 Stream registers, at 0x100 + 0x40 x s:
@@ -319,6 +371,10 @@ Offset   Name          Type   Fields
 All registers are reset by ``pcie_rst_n``. ``apb_rst_n`` alone resets only the
 APB interface, ``EVT_STATUS``, ``EVT_ENABLE``, ``ERR_STATUS`` and
 ``ERR_ENABLE``.
+
+In release 1.1 offset 0x028 is not in the map, so it reads 0 and takes no
+write. Software can tell the releases apart by writing a non-zero N with
+every stream disabled and reading it back.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -349,11 +405,33 @@ Write of CTRL with CLEAR_ERROR and ENABLE both 1   Refused with ``apb_pslverr`` 
                                                    was 1 before; otherwise the error is
                                                    cleared and the stream enabled
 Write of ENABLE 0 with a block open                The block stays open until FLUSH or a
-                                                   closing rule
+                                                   closing rule. The idle timer does not
+                                                   close it while the stream is disabled
 W1C write in the same cycle as a new event         The new event stays set
 Any write to a counter in the same cycle as an     The counter reads 0 afterwards
 increment
+Write of IDLE_FLUSH while any stream's ENABLE is   Refused with ``apb_pslverr``, no effect.
+1                                                  Reads are always taken
+FLUSH write and an idle request of the stream in   One flush
+the same cycle
+Idle request while a fragment of the stream is     The block closes after that fragment.
+open                                               The FIFO goes on taking beats meanwhile
+Beat of the stream in a tick's cycle               The count is cleared, that tick does not
+                                                   count and it raises no request
+Disable, new N and re-enable with the stream's     The next tick raises the request, under
+count already at N or more                         the conditions of Idle flush
+Idle request due between CLEAR_ERROR and the end   No request. The re-arm discards the
+of the stream's open fragment                      block at the fragment's end
+East stall or table-window hold longer than the    Each stream with an open block is flushed
+window                                             when the block builder moves again, ahead
+                                                   of its fragments still in the FIFO.
+                                                   Software that needs block boundaries
+                                                   independent of stalls keeps
+                                                   ``IDLE_FLUSH`` at 0 or large
 =================================================  =========================================
+
+The last seven cases come with the idle flush. In release 1.1 a write to
+0x028 is a write to an unmapped address, and the other six do not apply.
 
 Error state
 ~~~~~~~~~~~
@@ -368,6 +446,22 @@ descriptor window, and the block that was open when the error came is lost.
 A read that is never answered keeps its tag until ``pcie_rst_n``. Each stream
 has four tags, so a stream that has lost all four fetches no descriptor until
 the next ``pcie_rst_n``.
+
+A close armed before the error, by ``FLUSH`` or by the idle timer, outlives
+the error if ``CLEAR_ERROR`` is written while a fragment of the lost block is
+still open, and it closes the block when the fragment ends. If the block's
+data ends on a 256-byte window boundary, the block is then published over
+stale ring bytes, and the next block moves ``WR_PTR`` back to the restart
+position. Otherwise the stream is still in error when the block closes, and
+the block is drained. Before ``CLEAR_ERROR``, software must therefore wait
+until the aggregator has ended the stream's open fragment, or apply
+``det_rst_n``, so that no fragment of the lost block is still open. An armed
+close then takes effect while the stream is in error, and the block is
+drained without a pointer post. Either way a block closed like this takes a
+block sequence number, so the sequence after the re-arm skips one. Release 1.1 has the same
+fault with a ``FLUSH`` written during a paused fragment. In both releases the
+wait also keeps the rest of a paused fragment from being written into the
+ring past ``WR_PTR`` after the re-arm, where it is never published.
 
 ``EVT_STATUS`` and ``ERR_STATUS`` bits are set at most 8 APB cycles after the
 event (the pointer post, the drop, the length error or the error entry).
@@ -387,20 +481,49 @@ pcie_rst_n     Resets every register and all core state, the clock muxes to
                ``pcie_cpl_tready`` are low while it is asserted.
                ``det_tready`` stays low until software writes ``RATE`` and the
                muxes are ready, so traffic on the wrong detector clock is
-               never taken.
+               never taken. It resets ``IDLE_FLUSH`` to 0, the prescaler,
+               the idle counts and the requested bits.
 det_rst_n      Empties the ingest FIFO and closes each stream's open fragment
                as a length error. ``det_tready`` is low while it is asserted.
-               Blocks, rings and registers are kept.
+               Blocks, rings and registers are kept. ``IDLE_FLUSH``, the
+               prescaler, the counts and the requested bits are kept, and the
+               counts go on counting, so the timer may then flush a block left
+               open as for any idle stream.
 apb_rst_n      Resets the APB interface and the interrupt state only. The
-               rate, the rings and the traffic are not affected.
+               rate, the rings and the traffic are not affected, nor are
+               ``IDLE_FLUSH``, the prescaler, the counts and the requested
+               bits.
 =============  ==============================================================
+
+The parts on ``IDLE_FLUSH`` and the idle timer apply to release 1.2 only.
 
 A port accepts no transfer while the logic behind it is in reset. After a
 reset ends, the first access (a detector beat, an APB access or a
 completion) is taken normally.
 
 The rate is changed by writing ``RATE.HALF`` with detector traffic stopped,
-the request stream idle and both clocks of each pair running. ``RATE.READY``
-is low during the hand-over and rises when both muxes run the new clocks.
-No clock phase at a mux output is shorter than half the period of the faster
-source.
+the request stream idle, no block open in a stream that is not in error, and
+both clocks of each pair running. ``RATE.READY`` is low during the hand-over
+and rises when both muxes run the new clocks. No clock phase at a mux output
+is shorter than half the period of the faster source.
+
+A timer flush sends padding, a table beat, a trailer beat and a pointer post
+on its own, so it must not start during a rate change. Before it writes
+``RATE``, software therefore:
+
+#. stops the detector traffic at fragment ends,
+#. lets the request stream go idle, after which the ingest FIFO is empty,
+#. writes ``FLUSH`` to every stream whose ``STATUS[0]`` reads 0 and
+   ``STATUS[3]`` reads 1,
+#. waits until ``STATUS[3]`` reads 0 and the pointer post has arrived for
+   each of those streams.
+
+A flush goes ahead of the beats in the FIFO, so it closes the block of the
+fragment that the block builder is taking, and a fragment left in the FIFO
+would open a new block after it. ``STATUS[3]`` falls only after the stream's
+open fragment has ended, which is why the traffic stops at fragment ends. A
+stream in error is not flushed. Its timer is off while it is in error and
+while its re-arm waits, and a flush would close its block in error with no
+pointer post to wait for. Once the steps are done, no stream has a block the
+timer could close. Release 1.1 has no timer and does not need the flush. The
+steps are harmless there as well, once the FIFO is empty.

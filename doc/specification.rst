@@ -6,9 +6,10 @@ detector-readout PCIe controller. It takes byte-packed event fragments from
 the detector aggregator on a 256-bit AXI4-Stream, packs them per stream into
 blocks that end in a type/size table and a trailer, and writes the blocks into
 host ring buffers as posted writes of at most 256 bytes. After each block it
-posts the ring's new write pointer. It is one flat ASAP7 block with ten SRAM
-macros and a 1.0 GHz core clock, and it runs in FULL (Gen5 and 25G), HALF
-(Gen4 and 10G) and SHIFT.
+posts the ring's new write pointer, and since release 1.2 it also closes the
+open block of a stream that has gone idle. It is one flat ASAP7 block with
+ten SRAM macros and a 1.0 GHz core clock, and it runs in FULL (Gen5 and
+25G), HALF (Gen4 and 10G) and SHIFT.
 
 What is seen at the ports and registers is in the interface note, and this
 note does not repeat it.
@@ -29,13 +30,14 @@ file (APB clock).
 Unit               Instance             Function
 =================  ===================  ==================================================
 Ingest             ``u_ingest``         West port registers, 64-entry dual-clock FIFO
-Block builder      ``u_block``          Admission, block closing, table macro, table and
-                                        trailer beats
+Block builder      ``u_block``          Admission, block closing, idle timer, table
+                                        macro, table and trailer beats
 Realigner          ``u_realign``        Byte rotation onto 16-byte boundaries, residues
 Stream buffer      ``u_sbuf``           32 slots of 256 bytes, per-stream slot queues
 Write engine       ``u_wreng``          Descriptor prefetch, posted writes, pointer posts,
                                         east port registers
-Registers          ``u_regs``           APB3 slave, ring setup, rate select, interrupts
+Registers          ``u_regs``           APB3 slave, ring setup, rate select, idle time,
+                                        interrupts
 Clocking           ``u_core_clk``,      Glitch-free rate muxes, scan legs, reset
                    ``u_det_clk``,       synchronizers
                    ``u_apb_clk``
@@ -77,6 +79,11 @@ number), the reserved position P where the next fragment would start, and the
 open fragment (declared bytes still to come, drop and length-error flags). It
 cuts surplus bytes, and it emits zero beats for missing bytes while it holds
 the FIFO. A detector reset closes every open fragment in the same way.
+
+A ``FLUSH`` command enters the front as a pending bit of its stream. The
+front injects a flush item for it in place of a FIFO beat, and the item
+closes the block at once or arms the close for the end of the open fragment.
+Since release 1.2 the idle timer (Idle flush) raises the same pending bit.
 
 The type/size entries of the open blocks live in one single-port 256x32 table
 macro. Two 16-bit entries share a word, and each stream holds its odd entry in
@@ -259,9 +266,11 @@ Registers
 
 The register file is an APB3 slave on the APB clock. Configuration
 (``RING_LOG2``, ``DESC_BASE``, ``WPTR_ADDR``, ``TIMEOUT``, ``ENABLE``,
-``RATE``) lives in APB flops and reaches the core as static values, since it
-changes only while the stream is disabled. ``ENABLE`` and ``RATE`` cross
-through two-flop synchronizers. Commands and reads of core values (``RD_PTR``,
+``RATE`` and, since release 1.2, ``IDLE_FLUSH``) lives in APB flops and
+reaches the core as static values, since it changes only while the stream is
+disabled. ``IDLE_FLUSH`` serves every stream, so it changes only while every
+stream is disabled. ``ENABLE`` and ``RATE`` cross through two-flop
+synchronizers. Commands and reads of core values (``RD_PTR``,
 ``FLUSH``, ``CLEAR_ERROR``, counter clears, ``WR_PTR``, ``STATUS``, counters)
 cross as a four-phase request and acknowledge handshake with the data held
 stable, and ``apb_pready`` stays low until the acknowledge returns. The core
@@ -361,8 +370,10 @@ SHIFT    ``scan_clk`` (``scan_mode`` and     Scan chains across the three trees,
          ``scan_en`` at 1)                   40% of the scan period at the ports
 =======  ==================================  ====================================
 
-The rate changes only with traffic stopped and both clocks of each pair
-running, as the interface note requires.
+The rate changes only with traffic stopped, no block open outside the
+streams in error and both clocks of each pair running, as the interface note
+requires. The condition on open blocks comes with the idle flush of release
+1.2 (Idle flush, Rate changes).
 
 In SHIFT the combining gates have no clock-gating check. Case analysis holds
 ``scan_mode`` at 1, so every functional enable is a constant 0 and the scan
@@ -406,7 +417,9 @@ see the following:
   aggregator's old clock is not taken.
 - ``det_rst_n`` holds the FIFO's detector side. The core side sees it as
   ``ing_det_rst`` and closes every open fragment as a length error. Blocks,
-  rings and registers are kept.
+  rings and registers are kept. The idle timer is kept too and goes on
+  counting, so a block that the reset leaves open is flushed like that of any
+  idle stream.
 - ``apb_rst_n`` resets the bus interface and the interrupt state only. Since
   the core crossing is a four-phase handshake, the APB side starts its next
   access only after the acknowledge has fallen, and the core sees a request
@@ -720,6 +733,192 @@ headroom in FULL and 30% in HALF (both for 32-byte fragments), so the stream
 buffer does not fill in steady traffic. A fragment that starts at another lane may
 take one more west beat, which lowers its rate on the west side only.
 
+Idle flush
+----------
+
+Release 1.2 closes the open block of a stream that has been idle for a set
+time, as a ``CTRL.FLUSH`` write would, so that the last data of a quiet
+stream is published without software. The time is N ticks of 256 core
+cycles, held in ``IDLE_FLUSH``, and N = 0 turns the function off. Release
+1.1 has neither the register nor the timer. Its address 0x028 is unmapped
+there, reads 0 and takes no write.
+
+Timer
+~~~~~
+
+The timer (``dundalk_block_idle``, ``u_block.u_idle``) runs on the core clock
+and holds:
+
+- one free-running 8-bit prescaler for all streams, which gives a tick in
+  every 256th core cycle,
+- per stream, an 8-bit count of ticks since the front last took a beat of
+  the stream from the ingest FIFO, saturating at 255,
+- per stream, a requested bit.
+
+A beat counts whether it is admitted, dropped, cut or filled afterwards. A
+beat in a tick's cycle clears the count, and that tick does not add to it. A
+tick raises the stream's request when the count as it stood before the tick
+is N or more and all of the following hold:
+
+- N is not 0,
+- the stream is enabled and not in error,
+- no re-arm of the stream is waiting (``rearm_wait``, see Errors below),
+- its block is open (``STATUS[3]``),
+- its requested bit is clear,
+- no beat of the stream is taken in that cycle.
+
+The request sets the requested bit, and the stream's next beat clears it.
+A stream thus gets one request per idle spell. The ticks run whether or not
+the front can take a beat, so an east stall or a table-window hold counts as
+idle time for every stream, including one whose beats wait in the FIFO. The
+interface note gives the effect on block boundaries (Accesses that meet).
+
+The request is ORed with the stream's ``FLUSH`` command ahead of the front
+and sets the same pending bit, so from there it is a ``FLUSH``. The block
+closes at once, or after the open fragment if one is open, with the padding,
+table beat, trailer beat and pointer post of the closing path. A ``FLUSH``
+write and a request in the same cycle set the bit once and give one flush.
+
+A request held as a level would keep the pending bit set and the flush item
+injected, and the front would take no FIFO beat. While a fragment of the
+stream is paused, ``det_tready`` would then fall for every stream. The
+requested bit makes the request one cycle long, so it only arms the close
+for the fragment's end and the FIFO goes on.
+
+Window
+~~~~~~
+
+Let the stream's last beat be taken in cycle b. The first tick after it comes
+d cycles later, with d from 1 to 256 depending on the prescaler's phase. It
+is 256 when b is itself a tick's cycle, because the beat's clear overrides
+that tick. The k-th tick after b leaves the count at k, so the tick that finds
+the count at N is the (N + 1)-th, in cycle b + d + 256 N. The request is
+therefore raised 256 N + 1 to 256 (N + 1) cycles after the last beat, and the
+closing beats follow a few cycles later:
+
+=====  ==================  ==================  ====================
+N      Core cycles         FULL (us)           HALF (us)
+=====  ==================  ==================  ====================
+1      257 to 512          0.257 to 0.512      0.514 to 1.024
+8      2,049 to 2,304      2.049 to 2.304      4.098 to 4.608
+255    65,281 to 65,536    65.281 to 65.536    130.562 to 131.072
+=====  ==================  ==================  ====================
+
+The compare is "at N or more" on the count before the tick for two reasons.
+A request at the tick that brings the count to N would come 256 (N - 1) + 1
+to 256 N cycles after the beat, which is one cycle at worst for N = 1. And
+after a disable, a new N and a re-enable the count may already be past N,
+where a compare for equality never fires again (the design review, cases 29
+and 30). The count saturates at 255, which is at least every N, so a long
+idle spell cannot wrap it below N.
+
+The shared prescaler makes the window 256 cycles wide. A prescaler per stream
+would make it exact at the cost of 40 more flops, and an idle flush needs no
+such precision.
+
+Register
+~~~~~~~~
+
+``IDLE_FLUSH`` (0x028, N in bits 7:0) is held in APB flops reset by
+``rst_apb_cfg``, that is by ``pcie_rst_n`` only, like the rest of the
+configuration. Its bits reach the timer without a synchronizer. One value
+serves every stream, so a write is refused with ``apb_pslverr`` while any
+stream is enabled. The timer compares N only for an enabled stream. An
+accepted write lands at least two APB cycles after the last enable has
+fallen in the APB domain, while the enables reach the core through their
+synchronizers within three core cycles, and the next enable follows the
+write through the same synchronizers. The compare therefore never sees N
+change, and sign-off's crossing check lists the register as a static
+crossing.
+
+The prescaler, the counts and the requested bits are reset by ``rst_core``.
+``det_rst_n`` alone and ``apb_rst_n`` alone leave the timer and the register
+as they are.
+
+Errors
+~~~~~~
+
+The write engine ends a re-arm as soon as the stream buffer holds no slot of
+the stream, and ``STATUS.ERROR`` falls then. In the front the re-arm item
+waits until the stream's open fragment has ended, and only that item
+discards the block lost in the error. If a fragment pauses where the block's data ends on a 256-byte
+window boundary, the stream buffer holds no open slot of the stream, and
+``STATUS.ERROR`` can fall long before the discard. The block is then still
+open in the front, and an idle request in that gap would publish it (the
+design review, case 34). The front therefore brings out its re-arm pending
+bits as ``rearm_wait``, and the timer raises no request for a stream whose
+re-arm waits. The signal is a wire from existing flops and adds none.
+
+A close armed before the error, by the timer or by ``FLUSH``, still outlives
+the error when software clears the error before the paused fragment ends. The fix
+belongs to release 1.1's error handling. Either the admission loop's stream
+state drops such a close at the re-arm, or the write engine holds
+``STATUS.ERROR`` until the front has discarded the block. Both change the
+next-state logic of several hundred registers, which an ECO on the routed
+database cannot carry within its 1,000-cell target. Release 1.2 leaves it
+open, and the interface note (Error state) gives the software workaround.
+
+Rate changes
+~~~~~~~~~~~~
+
+A timer flush sends padding, a table beat, a trailer beat and a pointer post
+with no software action. Started during a rate change, these beats would
+leave during the mux hand-over or the links' retraining, when the east port
+registers get no clock edge (the design review, case 33). Before it writes
+``RATE``, software therefore stops the detector traffic at fragment ends and
+lets the request stream go idle, so that the ingest FIFO is empty. It then
+writes ``FLUSH`` to every stream that is not in error and has a block open,
+and waits until their ``STATUS[3]`` reads 0 and their pointer posts have
+arrived. The FIFO must be empty first, because a flush item goes ahead of
+FIFO beats and a fragment left in the FIFO opens a new block after it (the
+design review, case 35). A stream in error needs no flush, since its timer is
+off while it is in error and while its re-arm waits. The interface note gives
+the procedure (Resets and rate changes).
+
+ECO
+~~~
+
+Release 1.2 is a functional ECO on release 1.1's routed database. The RTL
+and testbench changes are patches in ``eco/`` that are applied to copies, so
+release 1.1's RTL, testbench, constraints and flow stay as they are. The
+steps are these:
+
+#. The patched RTL is synthesized with the base constraints.
+#. The fan-in cones of the changed and new registers are copied from that
+   netlist into release 1.1's routed database, and the gates left without a
+   load are removed.
+#. The new cells are placed in free sites, with every base cell locked.
+#. Only the nets that the edit touched are routed again.
+#. Fill, extraction and the GDS follow as in the base flow.
+
+The 70 new flops are scan flops. The prescaler (8 bits), the 6 x 8 count
+bits and the 6 requested bits are on the core tree, and the 8 bits of
+``IDLE_FLUSH`` on the APB tree. Each flop is spliced into a scan chain on its own clock leaf, the
+``IDLE_FLUSH`` bits into a stretch of a chain on the APB tree, and takes its
+scan enable from the existing scan enable tree. The chains stay within
+their length balance. Setup and hold are repaired with new cells, and a base
+cell may at most be resized in place.
+
+The ECO has its own sign-off configuration with the same locked limits. It
+adds a frozen-layout comparison against release 1.1, in which the pins, the
+pin order, the outline, the placement and the clock tree must match, with the
+added and removed cells and the new clock sinks excepted. Its own targets
+are these:
+
+=======================  ====================
+Target                   Limit
+=======================  ====================
+Cells added              at most 1,000
+Base cells moved         none
+Ports, pins, outline     those of release 1.1
+=======================  ====================
+
+Since the ports, pins and outline do not change, the LEF's pins equal
+release 1.1's. Every hand-off view (GDS, netlists, SPEF, the SDC of each
+mode, LEF, the Liberty view of each mode and corner) is rebuilt from the
+ECO's layout. The figures of release 1.2 are in record r10 (idle flush ECO),
+and its checks are listed under Verification.
+
 Protocol models
 ---------------
 
@@ -794,8 +993,9 @@ What the models leave out:
 - Data inside a slot, partial windows, table and trailer contents, the
   realigner and the block builder. The message model has blocks of up to two
   data slots and one closing slot, the pipeline model one slot per block.
-- Back-pressure in the message model, ``FLUSH`` and event changes (blocks
-  close by size or for lack of room only, so progress does not rest on them).
+- Back-pressure in the message model, ``FLUSH``, the idle flush and event
+  changes (blocks close by size or for lack of room only, so progress does
+  not rest on them).
 - The pick queue and stage 2, which only delay a request, and the exact
   time-out count (a time-out may fire at any cycle while a read is open).
 - The pipeline model is a little freer than the RTL in two places. A post may
@@ -824,7 +1024,8 @@ Run               Covers
 ``half``          HALF traffic and ring sizes
 ``short``         Back-to-back one-beat fragments from a full FIFO, starts at
                   lanes 17 to 31, the rate of the table above
-``switch``        FULL to HALF to FULL with traffic stopped, byte-exact rings
+``switch``        FULL to HALF to FULL by the rate-change procedure,
+                  byte-exact rings
 ``reset_mid``     Each reset alone in mid-traffic, an access in the first cycle
                   after it
 ``reset_min``     Resets of 100 ns, alone and together, at offsets across a
@@ -833,7 +1034,7 @@ Run               Covers
                   the other streams go on
 ``errors``        Length errors, bad stream numbers, failed, late and unexpected
                   completions, time-out and re-arm
-``closing``       Every block-closing rule, ``FLUSH``
+``closing``       Every block-closing rule, ``FLUSH``, the idle flush
 ``backpressure``  East stalls against the skid, bank hot spots, every context
                   interleaved
 ``regs``          Register access, refused writes, counters, interrupts
@@ -895,3 +1096,12 @@ rest:
 - The IR run of the first floorplan and the trial clock tree, both before RTL
   freeze.
 - The protocol models above, with ``make model``, outside CI.
+
+For release 1.2 the bench, gate simulation, coverage and mutants run on the
+ECO's sign-off configuration. The idle-flush cases are part of ``closing``,
+so the bench keeps its twelve runs under 40 s. We also run:
+
+- The release 1.1 testbench, unpatched, on the changed RTL and on the ECO's
+  netlist. With ``IDLE_FLUSH`` at its reset value the change must not show.
+- The floorplan and scan check and the scan shift simulation on the ECO's
+  final database, since the tree stage that CI checks is release 1.1's.
