@@ -83,7 +83,7 @@ $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/final.odb
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py
 	LAYOUT_DIR=$(ECO_LAYOUT) klayout -zz -r flow/gds.py > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
 
-eco: $(ECO_LAYOUT)/final.gds
+eco: $(ECO_LAYOUT)/final.gds $(ECO_SRC)/tb/files.f
 
 # The dead gates that the ECO removes, for the frozen comparison's exceptions
 # in its sign-off configuration.
@@ -171,12 +171,13 @@ eco-bench-1.1-bad: $(ECO_SRC)/rtl.f
 # LEF's pins must equal release 1.1's, and the comparison must fail on a
 # copy with one pin moved.
 ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_SIGNOFF ?= build/signoff/dundalk_dma_eco
 lef_pins = sed -n '/^ *PIN /,/^ *END /p' $(1)
 
 .PHONY: eco-handoff eco-lef-pins
 
 eco-handoff: $(ECO_LAYOUT)/final.gds
-	$(MAKE) handoff HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF=build/signoff/dundalk_dma_eco
+	$(MAKE) handoff HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
 	$(MAKE) eco-lef-pins
 
 eco-lef-pins: $(ECO_HANDOFF)/dundalk_dma.lef
