@@ -195,8 +195,12 @@ eco-lef-pins: $(ECO_HANDOFF)/dundalk_dma.lef
 	fi
 
 # PICTURE
-# The final layout with the ECO's cells marked, and a reduced copy for a run
-# record: make eco-picture RUN=r10
+# The final layout, and the same with the ECO's cells marked, reduced for a
+# run record: make eco-picture RUN=r10
 eco-picture: $(ECO_LAYOUT)/final.def
 	LAYOUT_DIR=$(ECO_LAYOUT) $(picture_run) eco/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 || { tail -20 $(ECO_LAYOUT)/picture.log; exit 1; }
+	PICTURE_STAGE=final LAYOUT_DIR=$(ECO_LAYOUT) $(picture_run) flow/picture.tcl > $(ECO_LAYOUT)/picture_final.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/picture_final.log; exit 1; }
 	convert $(ECO_LAYOUT)/final_eco_cells.png -resize 600x -colors 128 runs/pictures/$(RUN)_eco_cells.png
+	convert $(ECO_LAYOUT)/final_layout.png -resize 600x -colors 128 runs/pictures/$(RUN)_final_layout.png
+	convert $(ECO_LAYOUT)/final_layout.png -resize 300x -colors 64 runs/pictures/layout_small.png
