@@ -410,10 +410,11 @@ of the integration notes. Case 36 is documented and not changed.
        ``CLEAR_ERROR`` (the interface note, Error state). The wait keeps
        the block from being published, but the block still takes a
        sequence number.
-     - The block-closing run, with a paused fragment whose block data ends
-       on a 256-byte window boundary, across an error and re-arm at N = 8.
-       The second route by this case only, listed in the integration notes'
-       open items
+     - The block-closing run: a failed read with a fragment of the stream
+       paused across ``CLEAR_ERROR`` and ``ENABLE``, and no post for three
+       ticks while the re-arm waits. A copy of the RTL without the re-arm
+       condition fails it. The second route by this case only, listed in the
+       integration notes' open items
    * - 35
      - The rate-change flush overtook fragments in the ingest FIFO, since
        injected items go ahead of FIFO beats. With the east port held, a
