@@ -9,61 +9,63 @@ write-pointer post. It is one flat ASAP7 block with ten SRAM macros, a 1.0 GHz
 core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4 and
 10G links), plus SHIFT for scan.
 
-![Routed layout](runs/pictures/r09_final_layout.png)
+![Routed layout of release 1.2](runs/pictures/r10_final_layout.png)
 
-**Status: signed off (SIGNOFF PASS). Release 1.1 is commit `110ad5d`;
-release 1.0 is `8d73367`.** The locked limits now time the east port
-(`pcie_rq_*`, `pcie_cpl_*`) from the clock pins in FULL and HALF. On a clean
-checkout of `110ad5d` with an empty `build/`, the recording run
-(`make signoff SIGNOFF_FLAGS=--record THREADS=8`) gave SIGNOFF PASS (28
-checks) with every own check passing, and wrote a `runs/signoff.csv`
-byte-identical to the committed one; the release run
-(`make signoff SIGNOFF_FLAGS=--release THREADS=8`) on another clean checkout
-of the same commit gave SIGNOFF PASS (29 checks, record 21 of 21), with
-every own check passing (record r09). Commit `b961dd0` moves three flow procedures
-without changing what the flow builds (byte-identical stage outputs); its
-own release run also gave SIGNOFF PASS with every own check, and CI passed
-on it. An earlier release run
-on `ff22341`, with the same layout, also passed; its record came from a run
-that had stopped in the clocks check.
+**Status: release 1.2 signed off by its recording run (SIGNOFF PASS on
+`c3a715a`); its `--release` run is still to be made. Release 1.1
+(`110ad5d`) is the last release with a passing release run; release 1.0 is
+`8d73367`.** Release 1.2 adds the idle flush as a functional ECO on release
+1.1's routed database: a programmable idle time (`IDLE_FLUSH`, 0x028)
+closes the open block of a stream that has gone quiet. The RTL and testbench
+changes are patches in `eco/`, applied to copies in the build folder, so
+release 1.1's files still rebuild its layout byte for byte. On a clean
+checkout of `c3a715a` with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` rebuilt release 1.1's layout (same
+`final.def` as release 1.1), applied the ECO and gave SIGNOFF PASS (29
+checks) with every own check passing on the ECO's layout (record r10). The
+`runs/signoff.csv` rows that it wrote are committed after `c3a715a`; the
+release run on that commit is open.
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
-scan, power and the hand-off views) are the Dundalk-DMA integration notes in
-`doc/`.
+scan, power, the hand-off views and what release 1.2 changes for the top)
+are the Dundalk-DMA integration notes in `doc/`.
 
 ## Targets and results
 
-Every figure comes from record r09: the sign-off figures from the recording
-and release runs on `110ad5d`, the other rows from the own checks of the
-recording run, unless the row says otherwise. The runs on `ff22341` and
-`9850f96` and the release run on `b961dd0` gave the same figures on a
-byte-identical layout. Later commits change only documents and records.
+Every figure comes from record r10, release 1.2: the sign-off figures from
+its recording run, the other rows from the own checks on the ECO's layout in
+that run, unless the row says otherwise. Commits after `c3a715a` change only
+documents, records, pictures and the picture rule. Release 1.1's figures are
+in record r09.
 
-| Target | Limit | Measured (r09, `110ad5d`) |
+| Target | Limit | Measured (r10, release 1.2) |
 |---|---|---|
-| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +8.1 ps (SS, an east input), worst hold +2.5 ps (SHIFT FF) |
-| East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.6 ps (`pcie_cpl_tready`); HALF +332.8 ps |
-| East inputs, hold from the clock pin (FULL and HALF, every corner) | >= 0 | +10.8 ps at FF in FULL, +10.9 ps in HALF; input setup at SS +8.1 ps with the hold delay in |
-| Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items; worst slew 0.2653 ns |
-| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 72.9 ps core in FULL, 72.8 ps in HALF, 32.1 ps in SHIFT; 13.8 ps detector (`make clock-report`) |
+| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +8.1 ps (SS, an east input), worst hold +2.8 ps (SHIFT FF) |
+| East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.2 ps (`pcie_cpl_tready`); HALF +332.8 ps |
+| East inputs, hold from the clock pin (hand-off views, fast corner) | >= 0 | worst requirement -10.3 ps in FULL, -10.9 ps in HALF (`make eco-handoff` in the working build, on the same ECO layout) |
+| Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items |
+| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 72.9 ps core in FULL, 72.8 ps in HALF, 32.1 ps in SHIFT; 13.7 ps detector |
 | Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 297.3 ps worst (core, SHIFT) |
-| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | all 395 within; least margin +19.1 ps FULL, +338.9 ps HALF (`u_wreng.u_cpl.ready_q`) |
-| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | 61.1 ps SS, 53.5 ps TT, 51.6 ps FF (sign-off: register clock pins 38.8 ps at TT) |
+| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | all 395 within; least margin +19.1 ps FULL, +338.9 ps HALF |
+| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | 61.1 ps SS, 53.5 ps TT, 51.6 ps FF |
 | Switch simulation on the routed netlist | no phase under half the faster period, byte-exact rings | shortest phase 500 ps core, 640 ps detector; 6 rings byte-exact |
-| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,452 to 1,486 flops, clocks parked 0 and 1 |
-| Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | pass on the RTL and the routed netlist |
-| SLVT share | <= 25% | 6.1% of 83,411 cells |
-| Utilization after placement (floorplan check) | <= 66% | 57.9% (sign-off's placement figure) |
-| Static IR drop per rail | <= 2% | VDD 1.29%, VSS 1.58% |
-| Power on the workload run (TT) | reported | 107.3 mW, 72.8 mW of it in the macros |
+| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,452 to 1,499 flops, clocks parked 0 and 1 |
+| Four-state reset simulation, patched RTL and routed netlist | no control output unknown after reset | pass on both |
+| Release 1.1 testbench, every run, on the patched RTL and the ECO's routed netlist | every run passes | 24 of 24 (`make eco-bench-1.1`) |
+| SLVT share | <= 25% | 6.0% of 83,920 cells |
+| Utilization after placement (floorplan check) | <= 66% | 58.0% |
+| Static IR drop per rail | <= 2% | 1.58% worst rail |
+| Power on the workload run (TT) | reported | 107.4 mW |
 | DRC, LVS, routing | 0 | 0 violations, 0 router violations, 0 LVS faults |
-| Equivalence, final and synthesized netlists against the RTL | equal | pass (sign-off, r09); the tree stage's netlist proved by `make equivalence` in CI on a clean clone of `110ad5d` |
+| Equivalence, ECO netlist against the patched RTL's synthesis and against the patched RTL | equal | pass (sign-off's equiv and rtl) |
+| Frozen comparison with release 1.1's layout (pins, pin order, outline, placement, clock tree) | only listed changes | pass; 649 cells added (at most 1,000), 140 removed, 0 moved, 0 resized, 1,421 nets rerouted |
+| LEF pins against release 1.1's | equal | equal, 1,213 pin blocks (`make eco-lef-pins`, working build) |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 (170.32 x 237.60 um) |
-| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,187 (83,411 placed) |
-| Hold buffers | as few as hold needs | 4,412 (344.9 um2), 1,327 of them on the east inputs; 2,960 in release 1.0 |
-| Mutants caught, all modules and control logic | >= 85%, >= 70% | 29 of 30, 20 of 20 |
-| Line and branch coverage | >= 90% | 98.7%, 97.9% |
+| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,479 synthesized |
+| Bench run time, twelve runs | < 40 s | about 9 s |
+| Mutants caught, all modules and control logic | >= 85%, >= 70% | 29 of 30, 20 of 20 (every idle-flush mutant drawn caught) |
+| Line and branch coverage | >= 90% | 98.95%, 98.18% |
 
 The mux combining gates have clock-gating checks in FULL and HALF at SS, TT
 and FF (the AND2 of each functional leg of the core and detector muxes and of
@@ -76,7 +78,8 @@ specification, Modes).
 Closed:
 
 - Specification, interface note, review table and integration notes
-  (`doc/`), with the cases of all three reviews.
+  (`doc/`), with the cases of all reviews, the idle flush's among them
+  (cases 29 to 36).
 - Two Murphi models of the write engine's ring and descriptor protocol
   (`make model`, outside CI).
 - RTL of every unit at full size with `NUM_STREAMS` = 6, frozen at `8be9b0d`
@@ -85,32 +88,61 @@ Closed:
 - Constraints for FULL, HALF and SHIFT, the east port from the clock pins,
   synthesis, 16 scan chains stitched again by clock leaf after the tree, the
   east port registers on an early branch, hold repair from global routing
-  on, a scripted ECO stage, and a routed, filled layout and GDS.
-- The recording run and the release run of record r09, and
-  `runs/signoff.csv`.
+  on, the routing stage's scripted fixes, and a routed, filled layout and
+  GDS.
+- Release 1.2 as an ECO: the RTL patch (`IDLE_FLUSH`, the idle timer), the
+  testbench patch (idle-flush cases in the block-closing run, the
+  flush-before-`RATE` procedure in the switch run, the register run), the
+  cone extraction, the database edit with scan flops spliced by clock leaf,
+  the hold repair, the ECO's own sign-off configuration with its frozen
+  comparison and goals, the release 1.1 bench on the changed design, and
+  the hand-off views rebuilt from the ECO's layout (record r10).
+- The recording run of record r10 (SIGNOFF PASS, every own check) and its
+  `runs/signoff.csv` rows; CI on a clean clone of `c3a715a`.
 - Own checks, each seen to fail on a bad input: floorplan, scan shift (clocks
   parked low and high), four-state reset, rate switch on the routed netlist,
   SLVT share, clock skew, insertion, east register insertion and clock slew,
-  equivalence of the tree stage's netlist with the RTL.
-- Hand-off views built by `make handoff` and checked, the east port arcs
-  included (record r09).
+  equivalence of the tree stage's netlist with the RTL, the release 1.1 bench
+  on the changed design (fails with `IDLE_FLUSH` moved to 0x024), and the
+  LEF pin comparison (fails on a moved pin).
 - Release 1.1 (`110ad5d`, record r09) and release 1.0 (`8d73367`, record
-  r08).
+  r08); `make signoff-base` still signs off release 1.1's configuration.
 
 Open:
 
+- Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release`) on the
+  commit that holds the recording run's `runs/signoff.csv` rows has not been
+  made yet (the recording run took 125 minutes).
+- A close armed by the idle timer (or by `FLUSH`, as in release 1.1) before
+  an error entry outlives the error when software clears it before the
+  stream's paused fragment ends: the lost block can then be published over
+  stale ring bytes, or take a block sequence number (review case 34, second
+  route). The fix lies in release 1.1's error handling, beyond what an ECO
+  of at most 1,000 cells carries; the interface note (Error state) gives the
+  software workaround.
+- The idle count runs while the block builder is stalled, so an east stall
+  longer than the window flushes every open block (review case 36, as
+  specified and stated in the interface note).
+- The block-closing run's timing checks are tied to the present pipeline
+  depths (3 detector and 5 to 6 core cycles in, 21 core cycles out), so a
+  change of those paths fails them on a correct design. Outside that run the
+  model checks timer closes only loosely. Placing a beat in a chosen core
+  cycle is done in FULL only.
 - One mutant survives, the re-arm position constant in the block builder,
   which no input sequence can show at a port (Testbench, Mutants). The
   sign-off command accepts no open row for a check that passes, so it stands
   in the test plan only.
 - Margins are thin: FULL setup +8.1 ps at SS (an east input with its hold
-  delay), worst hold +2.5 ps, core skew 72.9 ps against 80 ps. The flow's
-  own extraction reads SHIFT's crossings from the detector side up to 6 ps
-  better than sign-off's, which the 8 ps SHIFT margin on extracted wires
-  covers.
-- Hold buffers rose from 2,960 to 4,412: 1,327 delay the east inputs, and
-  the SRAM inputs doubled because the macro clocks now pass buffer chains.
-  No recovery of buffers that extracted wires no longer need is made.
+  delay), worst hold +2.8 ps, core skew 72.9 ps against 80 ps.
+- The routing stage's last FULL hold round on extracted wires runs under a
+  second `set_mode`, which the layout tool leaves without a scene, so it
+  repairs nothing; release 1.1's flow is kept as it is, and sign-off passed
+  it. The ECO's repair times one mode a run.
+- The cone extraction matches gates by function and inputs only, so
+  restructured logic is copied whole: 568 gates for 85 registers, most of
+  them the read-data cones of `apb_prdata[7:0]`.
+- Hold buffers: 4,412 in release 1.1, 11 more in release 1.2; no recovery of
+  buffers that extracted wires no longer need is made.
 - The stream-buffer banks' pin strip reads 124% in global routing (3.0% of
   the die over 100%); detailed routing closes it with no violation.
 - The two SPEF views carry the same extraction, because the kit's rules hold
@@ -118,8 +150,8 @@ Open:
   south and SHIFT budgets rather than a value.
 - The cell count is 40% above the plan's 52,000 estimate (record r01).
 - In SHIFT the east branch's delayed scan input arrives 15 ps after the core
-  tree's mean (307.2 against 291.9 ps on global routes), because its delay
-  buffers step about 20 ps; the core skew in SHIFT is 32.1 ps.
+  tree's mean, because its delay buffers step about 20 ps; the core skew in
+  SHIFT is 32.1 ps.
 - The patterns of the registers clocked apart in the sign-off configuration
   end in `$*` and so rely on the synthesized register names' suffix; a
   change of synthesis naming would make the clocks check fail, not pass.
@@ -138,27 +170,32 @@ commit.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, mutants and coverage checks, then synthesis,
-floorplan, placement, scan stitching and the clock tree, the floorplan check
-(and its run on a damaged copy, which must fail), the scan shift simulation
-and the equivalence check on the tree stage's netlist, and the sign-off
-command's early checks on the placed database. On a clean clone with an
-empty `HOME` it took 18 minutes with 4 threads on `110ad5d`, beside a
-sign-off run on the same machine (record r09).
+command's lock, design, bench, mutants and coverage checks on release 1.1's
+configuration and the lock, design and bench checks on the ECO's (on the
+patched copies), then synthesis, floorplan, placement, scan stitching and
+the clock tree, the floorplan check (and its run on a damaged copy, which
+must fail), the scan shift simulation and the equivalence check on the tree
+stage's netlist, and the sign-off command's early checks on the placed
+database. On a clean clone of `c3a715a` with an empty `HOME` it took 23
+minutes with 4 threads, beside the recording run (record r10).
 
 | Target | What it does |
 |---|---|
 | `make synth` | Synthesis at the slow corner |
-| `make floorplan pdn place scan cts route eco final` | Layout stages, a database each in `build/layout` |
+| `make floorplan pdn place scan cts route route-fixes final` | Release 1.1's layout stages, a database each in `build/layout` |
+| `make eco` | Release 1.2: patched copies, their synthesis, the cones, the database edit, hold repair and GDS in `build/eco` |
 | `make timing`, `make clock-report` | Slack per mode, insertion and skew per domain |
-| `make own-checks` | Scan shift, four-state reset, switch, SLVT, clock and floorplan checks and their failing-input runs |
-| `make signoff` | The whole sign-off run, then the own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty views in `build/handoff`, each checked |
+| `make own-checks`, `make eco-checks` | Scan shift, four-state reset, switch, SLVT, clock and floorplan checks and their failing-input runs, on release 1.1's or the ECO's layout (the latter with the release 1.1 bench on the changed design) |
+| `make signoff` | Release 1.2's whole sign-off run, then `eco-checks` (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff-base` | Release 1.1's whole sign-off run, then `own-checks` |
+| `make handoff`, `make eco-handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty views in `build/handoff` or `build/eco/handoff`, each checked; the ECO's LEF pins against release 1.1's |
+| `make eco-removed` | The dead cells that the ECO removes, for the frozen comparison's exceptions |
 | `make model` | The protocol models (needs the Debian package rumur) |
 
 `build/` may be a link to a folder outside the checkout. The flow redoes a
-stage when the content of its inputs changes. The ECO stage runs the scripts
-in `flow/eco` in the order of their names.
+stage when the content of its inputs changes. The routing stage's fixes run
+the scripts in `flow/eco` in the order of their names; release 1.2's ECO is
+in `eco/`.
 
 ## Tools
 
@@ -174,7 +211,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Everything that names a tool stands in
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/lib` wraps kit cells and macros; `rtl/models` holds the macro models |
-| `tb/` | Testbench and reference model |
+| `tb/` | Testbench and reference model of release 1.1 (locked) |
+| `eco/` | Release 1.2: RTL and testbench patches, cone extraction, database edit, repair and make rules |
 | `doc/` | Specification, interface note, review table, integration notes |
 | `formal/` | Murphi models |
 | `constraints/` | One SDC per mode |
@@ -182,5 +220,5 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Everything that names a tool stands in
 | `scripts/` | Floorplan check, clock report, hold buffer report, SLVT share |
 | `tests/cases/` | Own netlist tests and damaged inputs |
 | `tools/` | Tool commands, synthesis script, equivalence job |
-| `signoff/` | Sign-off configuration, the specification's limits, open items |
+| `signoff/` | Sign-off configurations of release 1.1 and of the ECO, the specification's limits, open items |
 | `runs/` | Run table, records and `signoff.csv` |
