@@ -194,6 +194,8 @@ threads passed in 23 minutes beside the recording run: release 1.1's lock,
 design, bench, mutants and coverage, the ECO configuration's design and
 bench on the patched copies, the tree stage's equivalence (EQUIVALENT), the
 floorplan check and its failing copy, the scan shift and the early checks.
+CI passed again on ``d67a593`` (the commit with the csv rows), in 15 minutes
+with 8 threads.
 
 The recording run wrote the 19 rows of ``dundalk_dma_eco`` into
 ``runs/signoff.csv``, which are committed after ``c3a715a``; release 1.1's

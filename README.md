@@ -177,7 +177,8 @@ the clock tree, the floorplan check (and its run on a damaged copy, which
 must fail), the scan shift simulation and the equivalence check on the tree
 stage's netlist, and the sign-off command's early checks on the placed
 database. On a clean clone of `c3a715a` with an empty `HOME` it took 23
-minutes with 4 threads, beside the recording run (record r10).
+minutes with 4 threads, beside the recording run, and on `d67a593` in 15
+minutes with 8 threads (record r10).
 
 | Target | What it does |
 |---|---|
