@@ -169,10 +169,8 @@ proc pin_place {iterm} {
 
 set places [dict create]
 foreach inst $added {
-    lassign [$inst getLocation] x y
     dict set places [$inst getName] [list 0 0]
 }
-set new_names [dict keys $places]
 for {set round 0} {$round < 30} {incr round} {
     set next [dict create]
     foreach inst $added {
@@ -269,7 +267,6 @@ puts "ECO [dict size $leaf_use] clock leaves take the new registers"
 # successor is on the same leaf, the one in the shortest chain is taken, so
 # that the chains stay balanced.
 proc chain_successor {block flop} {
-    set waiting [list [$flop findITerm QN]]
     set waiting [list [[$flop findITerm QN] getNet]]
     while {[llength $waiting]} {
         set waiting [lassign $waiting net]
