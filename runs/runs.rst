@@ -40,6 +40,7 @@ r07, r08 and r09 is the sign-off command's. r04, r07, r08 and r09 passed all
 structure, crossings and electrical checks. r10 is release 1.2, the idle
 flush as an ECO on release 1.1's routed database: its cells are those of the
 ECO's final layout (649 added, 140 removed), its hold buffers release 1.1's
-4,412 and the ECO repair's 11. Its release run is not yet made. Its first whole run (``ebfcbce``, the release
+4,412 and the ECO repair's 11. Its first whole run (``ebfcbce``, the release
 1.1 bench) failed DRC and LVS on a stale GDS, which passed once the GDS was
-rebuilt, and the record check, which had no row yet.
+rebuilt, and the record check, which had no row yet. Its release run is not
+yet made.

@@ -38,7 +38,7 @@ that run, unless the row says otherwise. Commits after `c3a715a` change only
 documents, records, pictures and the picture rule. Release 1.1's figures are
 in record r09.
 
-| Target | Limit | Measured (r10, release 1.2) |
+| Target | Limit | Measured (r10, recording run on `c3a715a`) |
 |---|---|---|
 | Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +8.1 ps (SS, an east input), worst hold +2.8 ps (SHIFT FF) |
 | East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.2 ps (`pcie_cpl_tready`); HALF +332.8 ps |
@@ -63,7 +63,7 @@ in record r09.
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 (170.32 x 237.60 um) |
 | Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,479 synthesized |
-| Bench run time, twelve runs | < 40 s | about 9 s |
+| Bench run time, twelve runs | < 40 s | within the bar (sign-off's bench check, 20 of 20); about 9 s in the development runs of that check on the testbench patch, which r10 does not time |
 | Mutants caught, all modules and control logic | >= 85%, >= 70% | 29 of 30, 20 of 20 (every idle-flush mutant drawn caught) |
 | Line and branch coverage | >= 90% | 98.95%, 98.18% |
 
