@@ -35,7 +35,9 @@ are the Dundalk-DMA integration notes in `doc/`.
 Every figure comes from record r10, release 1.2: the sign-off figures from
 its recording run, the other rows from the own checks on the ECO's layout in
 that run, unless the row says otherwise. Commits after `c3a715a` change only
-documents, records, pictures and the picture rule. Release 1.1's figures are
+documents, records, pictures and the picture rule, and `bed259f` removes two
+unused lines from the ECO edit, after which it rebuilt the same `final.def`
+and routed netlist. Release 1.1's figures are
 in record r09.
 
 | Target | Limit | Measured (r10, recording run on `c3a715a`) |
