@@ -14,7 +14,7 @@ MODES := FULL HALF SHIFT
 
 export FLOW_HOME THREADS NUM_STREAMS
 
-.PHONY: all synth floorplan pdn place scan cts route route-fixes final views flow-ci check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan pdn place scan cts route route-fixes final flow-ci check-floorplan check-floorplan-bad \
         scan-sim equivalence clock-report timing pictures early signoff signoff-base model ci handoff FORCE
 .DELETE_ON_ERROR:
 
@@ -99,9 +99,6 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/6_eco.odb flow/final.tcl
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
-
-views: $(LAYOUT_DIR)/final.def flow/views.tcl
-	$(layout_run) flow/views.tcl > $(LAYOUT_DIR)/views.log 2>&1 || { tail -20 $(LAYOUT_DIR)/views.log; exit 1; }
 
 # REPORTS
 # Timing at the slow corner in each functional mode, and the trees' insertion
