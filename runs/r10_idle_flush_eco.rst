@@ -201,16 +201,64 @@ The recording run wrote the 19 rows of ``dundalk_dma_eco`` into
 ``runs/signoff.csv``, which are committed after ``c3a715a``; release 1.1's
 rows are unchanged.
 
-Not run
--------
+The release run
+---------------
 
-- The release run (``SIGNOFF_FLAGS=--release``) on the commit that holds
-  those rows has not been made. Release 1.2 is therefore signed off by the
-  recording run and not yet released; release 1.1 (``110ad5d``) is the last
-  release with a release run.
-- The hand-off views were built and checked from the working build's ECO
-  layout (``make eco-handoff``), which is byte-identical to the recording
-  run's: every view check passed, the east arcs (FULL slow clock-to-output
-  283.65 ps against 320, worst fast hold requirement -10.30 ps in FULL and
-  -10.92 ps in HALF), and the LEF's 1,213 pin blocks equal release 1.1's.
-  Its SDC comparison read the development run's sign-off figures.
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
+``9f54626`` (which holds the recording run's ``runs/signoff.csv`` rows) with
+an empty ``build/`` rebuilt release 1.1's layout and the ECO, with the same
+``final.def`` sums as above (``4c476b97...f048`` and ``7bfa8039...7660``),
+and passed, with every own check on the ECO's layout::
+
+  PASS  frozen       6 of 6 items passed
+    note: placement: frozen.except allows 140 changes
+    note: clock_tree: frozen.except allows 70 changes
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  slack        66 of 66 items passed
+  PASS  bench        20 of 20 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  clocks       21 of 21 items passed
+  PASS  goals        4 of 4 items passed
+  PASS  record       21 of 21 items passed
+  figures: ... setup_slack_ns=0.008062 hold_slack_ns=0.002814 ...
+  SIGNOFF PASS dundalk_dma_eco: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+The sign-off command took 104 minutes of the run (123 minutes in all), and
+every figure equals the recording run's: the record check compared them
+with the csv rows and passed all 21 items. The own checks gave the same
+figures as in the recording run: the release 1.1 bench 24 of 24 (and fails
+with ``IDLE_FLUSH`` at 0x024), floorplan and scan check (0.580, 23,739 scan
+flops, chains 1,452 to 1,499), scan shift parked 0 and 1, four-state reset
+on the patched RTL and the routed netlist, switch simulation (500 ps and
+640 ps, 6 rings byte-exact), the clock report (skew 72.9, 72.8 and 32.1 ps,
+insertion 297.3 ps, clock slew 61.1, 53.5 and 51.6 ps, east registers'
+least margin +19.1 ps) and SLVT 6.0% of 83,920 cells, each with its failing
+input failing. The run left 6.9 GB in ``build/``.
+
+A first release run on the same commit stopped part way when the machine's
+disk filled with old build folders; CI beside it failed its early timing
+checks with empty timer logs for the same cause. Both were started again
+from clean checkouts once the folders were removed, and the run above is
+the second.
+
+CI (``.ci/run``) on a clean clone of ``9f54626`` with an empty ``HOME`` and
+4 threads passed in 21 minutes beside the release run.
+
+Hand-off
+--------
+
+``make eco-handoff THREADS=8`` in the release run's checkout, after that run,
+rebuilt the views from its ECO layout and checked them, the SDC comparison
+against the release run's sign-off figures. Every check passed (23
+minutes): the supply netlist (199,653 cells with VDD and VSS), the SDC
+check (6 mode and corner runs within 2 ps of sign-off), the LEF check
+(1,211 signal pins), the Liberty check (30 groups and 32 clock pins of 6
+views within 5 ps), the east arcs (FULL slow clock-to-output 283.65 ps
+against 320, HALF 283.27 ps against 640; worst fast hold requirement
+-10.30 ps in FULL and -10.92 ps in HALF), and the LEF's 1,213 pin blocks
+equal release 1.1's. Each check's damaged input failed as it must. The
+views are written one corner a session, without ``set_driving_cell``, so
+the fast views carry fast figures (``pcie_rq_tvalid`` clock-to-output
+263.88 ps slow, 174.92 ps fast at the first transition).

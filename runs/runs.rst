@@ -27,20 +27,22 @@ r09  110ad5d  release run, PASS       +8.1      +329.0    +388.4     0    +2.5  
 r09  b961dd0  release run, PASS       +8.1      +329.0    +388.4     0    +2.5   none      0     83,411       14,860       4,412
 r10  ebfcbce  ECO, sign-off, 3 fail   +8.1      +329.0    +388.4     0    +2.8   none      fail  83,920       14,927       4,423
 r10  c3a715a  ECO, recording, PASS    +8.1      +329.0    +388.4     0    +2.8   none      0     83,920       14,927       4,423
+r10  9f54626  ECO, release run, PASS  +8.1      +329.0    +388.4     0    +2.8   none      0     83,920       14,927       4,423
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
-check for r04, r07, r08 and r09. r09 ran against the limits that time the
-east port from the clock pins; its first recording run (``9850f96``) stopped
-in the clocks check on the offset list's names, with every other check
-passed, and the recording run on ``110ad5d`` passed, on the same layout.
-Slack of r06 is the flow's own report on the final database; that of r04,
-r07, r08 and r09 is the sign-off command's. r04, r07, r08 and r09 passed all
-66 slack items in every mode and corner. r05 reran only the IR,
-structure, crossings and electrical checks. r10 is release 1.2, the idle
-flush as an ECO on release 1.1's routed database: its cells are those of the
-ECO's final layout (649 added, 140 removed), its hold buffers release 1.1's
-4,412 and the ECO repair's 11. Its first whole run (``ebfcbce``, the release
-1.1 bench) failed DRC and LVS on a stale GDS, which passed once the GDS was
-rebuilt, and the record check, which had no row yet. Its release run is not
-yet made.
+check for r04 and r07 to r10. r09 ran against the limits that time the east
+port from the clock pins; its first recording run (``9850f96``) stopped in
+the clocks check on the offset list's names, with every other check passed,
+and the recording run on ``110ad5d`` passed, on the same layout. Slack of
+r06 is the flow's own report on the final database; that of r04 and r07 to
+r10 is the sign-off command's. r04 and r07 to r10 passed all 66 slack items
+in every mode and corner. r05 reran only the IR, structure, crossings and
+electrical checks. r10 is release 1.2, the idle flush as an ECO on release
+1.1's routed database: its cells are those of the ECO's final layout (649
+added, 140 removed), its hold buffers release 1.1's 4,412 and the ECO
+repair's 11. Its first whole run (``ebfcbce``, the release 1.1 bench) failed
+DRC and LVS on a stale GDS, which passed once the GDS was rebuilt, and the
+record check, which had no row yet. Its release run on ``9f54626``, which
+holds the recording run's csv rows, passed with every own check on the same
+two layouts.

@@ -11,20 +11,23 @@ core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4 and
 
 ![Routed layout of release 1.2](runs/pictures/r10_final_layout.png)
 
-**Status: release 1.2 signed off by its recording run (SIGNOFF PASS on
-`c3a715a`); its `--release` run is still to be made. Release 1.1
-(`110ad5d`) is the last release with a passing release run; release 1.0 is
-`8d73367`.** Release 1.2 adds the idle flush as a functional ECO on release
-1.1's routed database: a programmable idle time (`IDLE_FLUSH`, 0x028)
-closes the open block of a stream that has gone quiet. The RTL and testbench
-changes are patches in `eco/`, applied to copies in the build folder, so
-release 1.1's files still rebuild its layout byte for byte. On a clean
-checkout of `c3a715a` with an empty `build/`, `make signoff
+**Status: release 1.2 released (SIGNOFF PASS in its release run on
+`9f54626`, every own check passing). Release 1.1 is `110ad5d` and release
+1.0 is `8d73367`.** Release 1.2 adds the idle flush as a functional ECO on
+release 1.1's routed database: a programmable idle time (`IDLE_FLUSH`,
+0x028) closes the open block of a stream that has gone quiet. The RTL and
+testbench changes are patches in `eco/`, applied to copies in the build
+folder, so release 1.1's files still rebuild its layout byte for byte. On a
+clean checkout of `c3a715a` with an empty `build/`, `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` rebuilt release 1.1's layout (same
 `final.def` as release 1.1), applied the ECO and gave SIGNOFF PASS (29
-checks) with every own check passing on the ECO's layout (record r10). The
-`runs/signoff.csv` rows that it wrote are committed after `c3a715a`; the
-release run on that commit is open.
+checks) with every own check passing on the ECO's layout (record r10). Its
+`runs/signoff.csv` rows are committed in `d67a593`. On a clean checkout of
+`9f54626`, which holds those rows, `make signoff SIGNOFF_FLAGS=--release
+THREADS=8` rebuilt the same two layouts (same `final.def` sums) and gave
+SIGNOFF PASS (30 checks, the record check 21 of 21 against the csv rows)
+with every own check passing, in 123 minutes (record r10, "The release
+run").
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
 scan, power, the hand-off views and what release 1.2 changes for the top)
@@ -33,18 +36,21 @@ are the Dundalk-DMA integration notes in `doc/`.
 ## Targets and results
 
 Every figure comes from record r10, release 1.2: the sign-off figures from
-its recording run, the other rows from the own checks on the ECO's layout in
-that run, unless the row says otherwise. Commits after `c3a715a` change only
-documents, records, pictures and the picture rule, and `bed259f` removes two
-unused lines from the ECO edit, after which it rebuilt the same `final.def`
-and routed netlist. Release 1.1's figures are
-in record r09.
+its recording run on `c3a715a`, the other rows from the own checks on the
+ECO's layout in that run, unless the row says otherwise. The release run on
+`9f54626` rebuilt the same `final.def` and gave the same sign-off figures
+(its record check compares them with the recording run's csv rows) and the
+same own-check figures. Commits between `c3a715a` and `9f54626` change only
+documents, records, pictures, the picture rule and the tool table; `bed259f`
+removes two unused lines from the ECO edit, after which it rebuilt the same
+`final.def` and routed netlist, and `7032287` removes an unused make target
+that built nothing of the layout. Release 1.1's figures are in record r09.
 
 | Target | Limit | Measured (r10, recording run on `c3a715a`) |
 |---|---|---|
 | Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +8.1 ps (SS, an east input), worst hold +2.8 ps (SHIFT FF) |
 | East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.2 ps (`pcie_cpl_tready`); HALF +332.8 ps |
-| East inputs, hold from the clock pin (hand-off views, fast corner) | >= 0 | worst requirement -10.3 ps in FULL, -10.9 ps in HALF (`make eco-handoff` in the working build, on the same ECO layout) |
+| East inputs, hold from the clock pin (hand-off views, fast corner) | >= 0 | worst requirement -10.3 ps in FULL, -10.9 ps in HALF (`make eco-handoff` in the release run's checkout, after that run) |
 | Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items |
 | Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 72.9 ps core in FULL, 72.8 ps in HALF, 32.1 ps in SHIFT; 13.7 ps detector |
 | Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 297.3 ps worst (core, SHIFT) |
@@ -61,7 +67,7 @@ in record r09.
 | DRC, LVS, routing | 0 | 0 violations, 0 router violations, 0 LVS faults |
 | Equivalence, ECO netlist against the patched RTL's synthesis and against the patched RTL | equal | pass (sign-off's equiv and rtl) |
 | Frozen comparison with release 1.1's layout (pins, pin order, outline, placement, clock tree) | only listed changes | pass; 649 cells added (at most 1,000), 140 removed, 0 moved, 0 resized, 1,421 nets rerouted |
-| LEF pins against release 1.1's | equal | equal, 1,213 pin blocks (`make eco-lef-pins`, working build) |
+| LEF pins against release 1.1's | equal | equal, 1,213 pin blocks (`make eco-handoff`, release run's checkout) |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 (170.32 x 237.60 um) |
 | Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,479 synthesized |
@@ -99,8 +105,10 @@ Closed:
   the hold repair, the ECO's own sign-off configuration with its frozen
   comparison and goals, the release 1.1 bench on the changed design, and
   the hand-off views rebuilt from the ECO's layout (record r10).
-- The recording run of record r10 (SIGNOFF PASS, every own check) and its
-  `runs/signoff.csv` rows; CI on a clean clone of `c3a715a`.
+- The recording run of record r10 on `c3a715a` (SIGNOFF PASS, every own
+  check) and its `runs/signoff.csv` rows, and the release run on `9f54626`
+  (SIGNOFF PASS, every own check); CI on clean clones of `c3a715a` and
+  `9f54626`.
 - Own checks, each seen to fail on a bad input: floorplan, scan shift (clocks
   parked low and high), four-state reset, rate switch on the routed netlist,
   SLVT share, clock skew, insertion, east register insertion and clock slew,
@@ -112,9 +120,6 @@ Closed:
 
 Open:
 
-- Release 1.2's release run (`make signoff SIGNOFF_FLAGS=--release`) on the
-  commit that holds the recording run's `runs/signoff.csv` rows has not been
-  made yet (the recording run took 125 minutes).
 - A close armed by the idle timer (or by `FLUSH`, as in release 1.1) before
   an error entry outlives the error when software clears it before the
   stream's paused fragment ends: the lost block can then be published over
@@ -179,8 +184,11 @@ the clock tree, the floorplan check (and its run on a damaged copy, which
 must fail), the scan shift simulation and the equivalence check on the tree
 stage's netlist, and the sign-off command's early checks on the placed
 database. On a clean clone of `c3a715a` with an empty `HOME` it took 23
-minutes with 4 threads, beside the recording run, and on `d67a593` in 15
-minutes with 8 threads (record r10).
+minutes with 4 threads, beside the recording run, on `d67a593` in 15
+minutes with 8 threads, and on `9f54626` in 21 minutes with 4 threads,
+beside the release run (record r10). A whole sign-off run (release 1.1's
+layout, the ECO and every check) took 123 minutes on 8 threads and left
+6.9 GB in `build/` (the release run, record r10).
 
 | Target | What it does |
 |---|---|
