@@ -227,7 +227,8 @@ and passed, with every own check on the ECO's layout::
 
 The sign-off command took 104 minutes of the run (123 minutes in all), and
 every figure equals the recording run's: the record check compared them
-with the csv rows and passed all 21 items. The own checks gave the same
+with the csv rows and passed all 21 items. Its bench check ran the twelve runs
+in 7.9 s (``rtl_simulation_s``). The own checks gave the same
 figures as in the recording run: the release 1.1 bench 24 of 24 (and fails
 with ``IDLE_FLUSH`` at 0x024), floorplan and scan check (0.580, 23,739 scan
 flops, chains 1,452 to 1,499), scan shift parked 0 and 1, four-state reset

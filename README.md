@@ -71,7 +71,7 @@ that built nothing of the layout. Release 1.1's figures are in record r09.
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 (170.32 x 237.60 um) |
 | Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 72,479 synthesized |
-| Bench run time, twelve runs | < 40 s | within the bar (sign-off's bench check, 20 of 20); about 9 s in the development runs of that check on the testbench patch, which r10 does not time |
+| Bench run time, twelve runs | < 40 s | 7.9 s (sign-off's bench check, 20 of 20, its `rtl_simulation_s` in the release run on `9f54626`) |
 | Mutants caught, all modules and control logic | >= 85%, >= 70% | 29 of 30, 20 of 20 (every idle-flush mutant drawn caught) |
 | Line and branch coverage | >= 90% | 98.95%, 98.18% |
 
