@@ -75,7 +75,8 @@ Slack before and after
 ----------------------
 
 Sign-off's slack in ps, release 1.1 (the release run on ``b961dd0``) and
-release 1.2 (the ECO's whole run below). Setup at every corner and the
+release 1.2 (the recording run on ``c3a715a``; the release run on
+``9f54626`` gave the same figures). Setup at every corner and the
 output setup from the clock pins did not move; the worst hold moved because
 the old read-data cones went and the new flops' paths came.
 
@@ -198,8 +199,8 @@ CI passed again on ``d67a593`` (the commit with the csv rows), in 15 minutes
 with 8 threads.
 
 The recording run wrote the 19 rows of ``dundalk_dma_eco`` into
-``runs/signoff.csv``, which are committed after ``c3a715a``; release 1.1's
-rows are unchanged.
+``runs/signoff.csv``, which are committed in ``d67a593``; release 1.1's rows
+are unchanged.
 
 The release run
 ---------------
@@ -208,35 +209,24 @@ The release run
 ``9f54626`` (which holds the recording run's ``runs/signoff.csv`` rows) with
 an empty ``build/`` rebuilt release 1.1's layout and the ECO, with the same
 ``final.def`` sums as above (``4c476b97...f048`` and ``7bfa8039...7660``),
-and passed, with every own check on the ECO's layout::
+and passed, with every own check on the ECO's layout. Its verdict lines are
+in ``runs/r10_release_signoff.txt``; the end of them::
 
-  PASS  frozen       6 of 6 items passed
-    note: placement: frozen.except allows 140 changes
-    note: clock_tree: frozen.except allows 70 changes
-  PASS  equiv        6 of 6 items passed
-  PASS  rtl          6 of 6 items passed
-  PASS  slack        66 of 66 items passed
-  PASS  bench        20 of 20 items passed
-  PASS  mutants      2 of 2 items passed
-  PASS  clocks       21 of 21 items passed
-  PASS  goals        4 of 4 items passed
-  PASS  record       21 of 21 items passed
-  figures: ... setup_slack_ns=0.008062 hold_slack_ns=0.002814 ...
-  SIGNOFF PASS dundalk_dma_eco: 30 passed; not applicable: antenna, rebuilt,
-  levels, faults
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dundalk_dma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The sign-off command took 104 minutes of the run (123 minutes in all), and
-every figure equals the recording run's: the record check compared them
-with the csv rows and passed all 21 items. Its bench check ran the twelve runs
-in 7.9 s (``rtl_simulation_s``). The own checks gave the same
-figures as in the recording run: the release 1.1 bench 24 of 24 (and fails
-with ``IDLE_FLUSH`` at 0x024), floorplan and scan check (0.580, 23,739 scan
-flops, chains 1,452 to 1,499), scan shift parked 0 and 1, four-state reset
-on the patched RTL and the routed netlist, switch simulation (500 ps and
-640 ps, 6 rings byte-exact), the clock report (skew 72.9, 72.8 and 32.1 ps,
-insertion 297.3 ps, clock slew 61.1, 53.5 and 51.6 ps, east registers'
-least margin +19.1 ps) and SLVT 6.0% of 83,920 cells, each with its failing
-input failing. The run left 6.9 GB in ``build/``.
+The sign-off command took 104 minutes of the run (123 minutes in all). The
+record check compared its figures with the recording run's csv rows and
+passed all 21 items, and its bench check ran the twelve runs in 7.9 s
+(``rtl_simulation_s``). Each own check gave the figure listed for the
+recording run above, and each failing input failed. The run left 6.9 GB in
+``build/``. The pictures of this record (``r10_eco_cells.png`` above and
+``r10_final_layout.png``) are of the working build's ECO layout, whose
+``final.def`` has the same sum as this run's: redrawn by ``make eco-picture
+RUN=r10`` after the run, they differ from the committed ones in no pixel
+(ImageMagick's ``compare -metric AE``).
 
 A first release run on the same commit stopped part way when the machine's
 disk filled with old build folders; CI beside it failed its early timing
