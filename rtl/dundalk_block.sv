@@ -53,6 +53,7 @@ module dundalk_block
   input  logic [NUM_STREAMS-1:0]        stream_enable,
   input  logic [NUM_STREAMS-1:0]        stream_err,
   input  logic [NUM_STREAMS-1:0]        flush_req,
+  input  logic [7:0]                    idle_limit,
   input  logic [NUM_STREAMS-1:0]        rearm_req,
   input  logic [NUM_STREAMS-1:0][31:5]  rd_ptr,
   input  logic [NUM_STREAMS-1:0][3:0]   ring_log2,
@@ -62,6 +63,12 @@ module dundalk_block
   output logic                          badtid_pulse,
   output logic [NUM_STREAMS-1:0]        block_open
 );
+
+  // FLUSH REQUESTS
+  logic [NUM_STREAMS-1:0] beat;
+  logic [NUM_STREAMS-1:0] idle_req;
+  logic [NUM_STREAMS-1:0] flush_any;
+  logic [NUM_STREAMS-1:0] rearm_wait;
 
   // FRONT TO EMITTER
   logic                 emit_room;
@@ -104,6 +111,28 @@ module dundalk_block
   logic                 read_grant;
   logic [31:0]          read_data;
 
+  // IDLE FLUSH
+
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_beat
+    assign beat[s] = ing_valid & ing_ready & (ing_tid == SW'(s));
+  end
+
+  dundalk_block_idle #(
+    .NUM_STREAMS(NUM_STREAMS)
+  ) u_idle (
+    .clk(clk),
+    .rst(rst),
+    .idle_limit(idle_limit),
+    .beat(beat),
+    .stream_enable(stream_enable),
+    .stream_err(stream_err),
+    .block_open(block_open),
+    .rearm_wait(rearm_wait),
+    .idle_req(idle_req)
+  );
+
+  assign flush_any = flush_req | idle_req;
+
   dundalk_block_front #(
     .NUM_STREAMS(NUM_STREAMS)
   ) u_front (
@@ -123,7 +152,7 @@ module dundalk_block
     .ing_det_rst(ing_det_rst),
     .stream_enable(stream_enable),
     .stream_err(stream_err),
-    .flush_req(flush_req),
+    .flush_req(flush_any),
     .rearm_req(rearm_req),
     .rd_ptr(rd_ptr),
     .ring_log2(ring_log2),
@@ -132,6 +161,7 @@ module dundalk_block
     .lenerr_pulse(lenerr_pulse),
     .badtid_pulse(badtid_pulse),
     .block_open(block_open),
+    .rearm_wait(rearm_wait),
     .emit_room(emit_room),
     .item_valid(item_valid),
     .item_stream(item_stream),

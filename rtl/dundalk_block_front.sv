@@ -35,6 +35,7 @@ module dundalk_block_front
   output logic [NUM_STREAMS-1:0]        lenerr_pulse,
   output logic                          badtid_pulse,
   output logic [NUM_STREAMS-1:0]        block_open,
+  output logic [NUM_STREAMS-1:0]        rearm_wait,       // a re-arm waits for the open fragment to end
 
   // ITEMS TO THE EMITTER
   input  logic                          emit_room,
@@ -276,6 +277,7 @@ module dundalk_block_front
   // A re-arm waits for the end of the stream's open fragment. A flush goes at once and is
   // armed in the stream state if it finds a fragment open.
   assign rearm_ready = rearm_pending & ~frag_open_now;
+  assign rearm_wait = rearm_pending;
   assign flush_ready = flush_pending;
   assign inject = |{reset_pending, rearm_ready, flush_ready};
 

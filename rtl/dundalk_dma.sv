@@ -144,6 +144,7 @@ module dundalk_dma
   logic [S-1:0][63:5]   desc_base;
   logic [S-1:0][63:2]   wptr_addr;
   logic [15:0]          timeout;
+  logic [7:0]           idle_limit;
   logic [S-1:0][31:5]   rd_ptr;
   logic [S-1:0]         flush_req;
   logic [S-1:0]         rearm_req;
@@ -275,6 +276,7 @@ module dundalk_dma
     .stream_enable(stream_enable),
     .stream_err(stream_err),
     .flush_req(flush_req),
+    .idle_limit(idle_limit),
     .rearm_req(rearm_req),
     .rd_ptr(rd_ptr),
     .ring_log2(ring_log2),
@@ -431,6 +433,7 @@ module dundalk_dma
     .desc_base(desc_base),
     .wptr_addr(wptr_addr),
     .timeout(timeout),
+    .idle_limit(idle_limit),
     .rd_ptr(rd_ptr),
     .flush_req(flush_req),
     .rearm_req(rearm_req),

@@ -52,6 +52,7 @@ package dundalk_pkg;
   localparam logic [11:0] REG_ERR_STATUS = 12'h018;
   localparam logic [11:0] REG_ERR_ENABLE = 12'h01C;
   localparam logic [11:0] REG_BADTID_COUNT = 12'h020;
+  localparam logic [11:0] REG_IDLE_FLUSH = 12'h028;
   localparam logic [11:0] REG_STREAM_BASE = 12'h100;
   localparam int REG_STREAM_STRIDE = 'h40;
   localparam logic [5:0] SREG_CTRL = 6'h00;

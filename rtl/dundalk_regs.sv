@@ -35,6 +35,7 @@ module dundalk_regs
   output logic [NUM_STREAMS-1:0][63:5]  desc_base,
   output logic [NUM_STREAMS-1:0][63:2]  wptr_addr,
   output logic [15:0]                   timeout,
+  output logic [7:0]                    idle_limit,
   output logic [NUM_STREAMS-1:0][31:5]  rd_ptr,
   output logic [NUM_STREAMS-1:0]        flush_req,
   output logic [NUM_STREAMS-1:0]        rearm_req,
@@ -56,6 +57,7 @@ module dundalk_regs
   // Configuration, reset by the main reset only
   logic                  rate_written_q;
   logic [15:0]           timeout_q;
+  logic [7:0]            idle_flush_q;
   logic [S-1:0]          enable_q;
 
   // Interrupt state, reset with the bus
@@ -86,6 +88,7 @@ module dundalk_regs
   logic [S-1:0]          stream_hit;
   logic [SW-1:0]         stream;
   logic                  stream_enabled;
+  logic                  any_enabled;
   logic [7:0]            global_offset;
   logic [5:0]            offset;
   logic                  to_core;
@@ -125,6 +128,7 @@ module dundalk_regs
   end
 
   assign stream_enabled = |(stream_hit & enable_q);
+  assign any_enabled = |enable_q;
 
   // Registers that live in the core domain
   always_comb begin
@@ -170,9 +174,10 @@ module dundalk_regs
     end
   end
 
-  // Ring setup and CLEAR_ERROR are refused while the stream is enabled
+  // Ring setup and CLEAR_ERROR are refused while the stream is enabled, and
+  // IDLE_FLUSH while any stream is
   always_comb begin
-    refused = 1'b0;
+    refused = apb_pwrite & any_enabled & global_hit & (global_offset == REG_IDLE_FLUSH[7:0]);
     if (apb_pwrite && stream_enabled) begin
       case (offset)
         SREG_RING_LOG2,
@@ -204,6 +209,9 @@ module dundalk_regs
         end
         REG_TIMEOUT[7:0]: begin
           local_value[15:0] = timeout_q;
+        end
+        REG_IDLE_FLUSH[7:0]: begin
+          local_value[7:0] = idle_flush_q;
         end
         REG_EVT_STATUS[7:0]: begin
           local_value[S-1:0] = evt_status_q;
@@ -306,6 +314,18 @@ module dundalk_regs
       end
     end
   end
+
+  // IDLE_FLUSH reaches the core as a static value, since it can only change
+  // while every stream is disabled.
+  always_ff @(posedge clk_apb) begin
+    if (rst_apb_cfg) begin
+      idle_flush_q <= '0;
+    end else if (local_write && global_hit && global_offset == REG_IDLE_FLUSH[7:0]) begin
+      idle_flush_q <= apb_pwdata[7:0];
+    end
+  end
+
+  assign idle_limit = idle_flush_q;
 
   for (genvar s = 0; s < S; s++) begin : g_stream
     logic setup_write;
