@@ -17,6 +17,7 @@
     "rtl/dundalk_block_front.sv",
     "rtl/dundalk_block_back.sv",
     "rtl/dundalk_block_emit.sv",
+    "rtl/dundalk_block_idle.sv",
     "rtl/dundalk_block.sv",
     "rtl/dundalk_realign.sv",
     "rtl/dundalk_sbuf_bank.sv",

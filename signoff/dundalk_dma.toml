@@ -109,6 +109,11 @@ scheme = "static"
 from = ["u_regs.g_stream[*].desc_hi_q", "u_regs.g_stream[*].desc_lo_q", "u_regs.g_stream[*].wptr_hi_q", "u_regs.g_stream[*].wptr_lo_q", "u_regs.g_stream[*].ring_log2_q"]
 reason = "ring setup, written only while the stream is disabled (other writes are refused) and read by the core only after the synchronized enable"
 
+[[crossing]]
+scheme = "static"
+from = ["u_regs.idle_flush_q"]
+reason = "idle time, written only while every stream is disabled (other writes are refused), and used by the core only for an enabled stream, whose enable comes through a synchronizer"
+
 # UNREAD INPUTS
 
 [[allow]]
