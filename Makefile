@@ -15,7 +15,7 @@ MODES := FULL HALF SHIFT
 export FLOW_HOME THREADS NUM_STREAMS
 
 .PHONY: all synth floorplan pdn place scan cts route route-fixes final flow-ci check-floorplan check-floorplan-bad \
-        scan-sim equivalence clock-report timing pictures early signoff signoff-base model ci handoff FORCE
+        scan-sim equivalence clock-report timing pictures early signoff model ci handoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -223,26 +223,17 @@ flow-ci: cts check-floorplan check-floorplan-bad scan-sim equivalence early
 early: $(LAYOUT_DIR)/3b_scan.odb
 	signoff run signoff/dundalk_dma.toml -j $(THREADS) --early $(LAYOUT_DIR)/3b_scan.def --out build/signoff_early
 
-ci: eco-src
+ci:
 	signoff run signoff/dundalk_dma.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_ci
-	signoff run signoff/dundalk_dma_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci_eco
 	$(MAKE) flow-ci
 
 # SIGN-OFF
 # The whole sign-off rebuilds what it reads first, then runs the command and
-# the project's own checks. make signoff signs off release 1.2, the ECO on
-# release 1.1's layout. make signoff-base signs off release 1.1 itself, with
-# the scan shift on its routed netlist.
+# the project's own checks on the routed layout.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
-signoff: final eco
-	status=0; \
-	signoff run signoff/dundalk_dma_eco.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-
-signoff-base: final
+signoff: final
 	status=0; \
 	signoff run signoff/dundalk_dma.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
@@ -347,6 +338,3 @@ slvt-share-bad:
 	  cat $(CHECKS_DIR)/slvt_bad.log; echo "the SLVT check passed a netlist with 3 SLVT cells in 8"; exit 1; \
 	fi
 	grep '^SLVT share .* FAIL' $(CHECKS_DIR)/slvt_bad.log
-
-# RELEASE 1.2
-include eco/eco.mk

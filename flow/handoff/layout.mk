@@ -23,10 +23,10 @@ HANDOFF_SEQUENTIAL := $(foreach vt,LVT SLVT,$(foreach process,SS FF,$(HANDOFF_WO
 HANDOFF_TIMING_LOGS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(HANDOFF_WORK)/timing_$(mode)_$(corner).log))
 
 .PHONY: handoff-layout handoff-netlist-check handoff-netlist-check-bad handoff-sdc-check handoff-sdc-check-bad \
-        handoff-lef-check handoff-lef-check-bad
+        handoff-lef-check handoff-lef-check-bad handoff-lef-pins
 
 handoff-layout: $(HANDOFF_LAYOUT_VIEWS) handoff-netlist-check handoff-netlist-check-bad handoff-sdc-check \
-                handoff-sdc-check-bad handoff-lef-check handoff-lef-check-bad
+                handoff-sdc-check-bad handoff-lef-check handoff-lef-check-bad handoff-lef-pins
 
 # GDS
 $(HANDOFF_DIR)/dundalk_dma.gds: $(HANDOFF_LAYOUT)/final.gds
@@ -131,3 +131,24 @@ handoff-lef-check-bad: $(HANDOFF_DIR)/dundalk_dma.lef
 	grep '^LEF .* FAIL' $(HANDOFF_WORK)/bad/lef.log
 	grep -q '^LEF pin pcie_rq_tdata\[0\] FAIL' $(HANDOFF_WORK)/bad/lef.log
 	grep -q '^LEF pin det_tdata\[0\] FAIL' $(HANDOFF_WORK)/bad/lef.log
+
+# LEF PINS AGAINST RELEASE 1.2
+# The top's abstract must not change: every PIN block of the LEF, up to its
+# port's END, equals release 1.2's. flow/handoff/release_1.2_pins.txt holds
+# those blocks under a comment line, taken by lef_pins from the LEF that make eco-handoff wrote
+# from release 1.2's layout (commit 9f54626). The comparison must fail on a
+# copy with one pin moved.
+lef_pins = sed -n '/^ *PIN /,/^ *END /p' $(1)
+
+handoff-lef-pins: $(HANDOFF_DIR)/dundalk_dma.lef flow/handoff/release_1.2_pins.txt
+	mkdir -p $(HANDOFF_WORK)/bad
+	$(call lef_pins,$<) > $(HANDOFF_WORK)/pins.txt
+	grep -v '^#' flow/handoff/release_1.2_pins.txt > $(HANDOFF_WORK)/pins_1.2.txt
+	test -s $(HANDOFF_WORK)/pins_1.2.txt
+	cmp $(HANDOFF_WORK)/pins_1.2.txt $(HANDOFF_WORK)/pins.txt
+	@echo "LEF pins equal release 1.2's: $$(grep -c '^ *PIN ' $(HANDOFF_WORK)/pins.txt) pin blocks"
+	awk '$$1 == "PIN" {pin = $$2} pin == "pcie_rq_tdata[0]" && $$1 == "RECT" && !moved {$$3 += 1.08; $$5 += 1.08; moved = 1} 1' $< \
+	    | $(call lef_pins,-) > $(HANDOFF_WORK)/bad/pins_moved.txt
+	if cmp -s $(HANDOFF_WORK)/pins_1.2.txt $(HANDOFF_WORK)/bad/pins_moved.txt; then \
+	  echo "the LEF pin comparison passed a moved pin"; exit 1; \
+	fi
