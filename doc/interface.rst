@@ -447,21 +447,34 @@ A read that is never answered keeps its tag until ``pcie_rst_n``. Each stream
 has four tags, so a stream that has lost all four fetches no descriptor until
 the next ``pcie_rst_n``.
 
-A close armed before the error, by ``FLUSH`` or by the idle timer, outlives
-the error if ``CLEAR_ERROR`` is written while a fragment of the lost block is
-still open, and it closes the block when the fragment ends. If the block's
-data ends on a 256-byte window boundary, the block is then published over
-stale ring bytes, and the next block moves ``WR_PTR`` back to the restart
-position. Otherwise the stream is still in error when the block closes, and
-the block is drained. Before ``CLEAR_ERROR``, software must therefore wait
-until the aggregator has ended the stream's open fragment, or apply
-``det_rst_n``, so that no fragment of the lost block is still open. An armed
-close then takes effect while the stream is in error, and the block is
-drained without a pointer post. Either way a block closed like this takes a
-block sequence number, so the sequence after the re-arm skips one. Release 1.1 has the same
-fault with a ``FLUSH`` written during a paused fragment. In both releases the
-wait also keeps the rest of a paused fragment from being written into the
-ring past ``WR_PTR`` after the re-arm, where it is never published.
+``STATUS.ERROR`` stays 1 after ``CLEAR_ERROR`` until the block that the error
+lost has been discarded. If a fragment of the stream is open, that happens at
+its end (its last beat, or ``det_rst_n``), and otherwise within a few core
+cycles. Until then the stream behaves as in error, whatever the order of
+``CLEAR_ERROR``, ``ENABLE``, ``FLUSH``, the idle timer, ``det_rst_n``, the end
+of the open fragment and the stream's next fragment:
+
+- each fragment whose first beat arrives is dropped whole and counted in
+  ``DROP_COUNT``, and it opens no block,
+- the rest of the open fragment is discarded and not written into the ring
+  (a write whose first beat had left when the error came is completed, past
+  ``WR_PTR``),
+- a close armed before the error, by ``FLUSH`` or by the idle timer, and a
+  ``FLUSH`` written meanwhile close the lost block without publishing it.
+
+No data of the lost block is published, and no pointer post covers it. Software
+can write ``ENABLE`` right after ``CLEAR_ERROR`` and needs no wait. The first
+fragment taken after ``STATUS.ERROR`` has fallen starts at ``WR_PTR``.
+
+A block's sequence number (trailer bytes 11:10) is one more than that of the
+stream's last block whose pointer post was sent, or 0 if no post has been sent
+since ``pcie_rst_n``. Blocks lost or drained in an error therefore take no
+number, and the numbers that the host sees have no gap.
+
+Releases 1.0 to 1.2 need a software wait. Before ``CLEAR_ERROR``, software
+waits until the aggregator has ended the stream's open fragment, or applies
+``det_rst_n``, and the blocks closed or drained in an error still take
+sequence numbers there.
 
 ``EVT_STATUS`` and ``ERR_STATUS`` bits are set at most 8 APB cycles after the
 event (the pointer post, the drop, the length error or the error entry).

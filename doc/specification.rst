@@ -85,6 +85,10 @@ front injects a flush item for it in place of a FIFO beat, and the item
 closes the block at once or arms the close for the end of the open fragment.
 Since release 1.2 the idle timer (Idle flush) raises the same pending bit.
 
+The sequence number of the open block steps at each close. A re-arm loads it
+from the write engine (Errors and re-arm), so blocks that are closed or lost in
+an error take no number.
+
 The type/size entries of the open blocks live in one single-port 256x32 table
 macro. Two 16-bit entries share a word, and each stream holds its odd entry in
 a 16-bit register, so the front writes the macro once per two fragments. A
@@ -92,7 +96,9 @@ second 16-bit register per stream keeps entry 15, which travels with the
 closing job, so a full block needs seven reads. Each
 stream owns a window of 256/S words rounded down to a multiple of 8 (40 words,
 five blocks, at S = 6). An entry's word address is the window base plus
-(block number mod blocks per window) x 8 plus entry/2.
+slot x 8 plus entry/2, where the slot is a 3-bit count of the stream's closes
+modulo the blocks per window. A re-arm leaves the slot as it is, because the
+back still reads the tables of blocks closed before it.
 
 The new block's start position follows from the closing block's length, which
 the front knows without reading the table. The next fragment therefore goes
@@ -255,11 +261,11 @@ Error and re-arm. A failed completion or an expired tag puts the stream in
 error. In the same cycle every busy tag of the stream is marked stale, and a
 fill of the stream in the holding register is abandoned. Stale tags stay busy
 until their completions arrive, or until ``pcie_rst_n``. In error the engine
-drains the stream's slots without sending them and sends no post. A re-arm
-(``CLEAR_ERROR`` while disabled) waits until the stream buffer reports the
-stream idle and no request of the stream is in flight. The engine then clears
-the window and starts again from the page of the published ``WR_PTR``, and the
-block builder sets P to ``WR_PTR``.
+drains the stream's slots without sending them and sends no post. Per stream
+the engine also counts the pointer posts it has sent (16 bits, reset by
+``pcie_rst_n``), which is the number of the stream's next block. How a re-arm
+ends, and what the block builder does meanwhile, is given under Errors and
+re-arm below.
 
 Registers
 ~~~~~~~~~
@@ -762,10 +768,12 @@ is N or more and all of the following hold:
 
 - N is not 0,
 - the stream is enabled and not in error,
-- no re-arm of the stream is waiting (``rearm_wait``, see Errors below),
 - its block is open (``STATUS[3]``),
 - its requested bit is clear,
 - no beat of the stream is taken in that cycle.
+
+The stream stays in error until its re-arm has discarded the block that the
+error lost (Errors and re-arm), so the timer never closes that block.
 
 The request sets the requested bit, and the stream's next beat clears it.
 A stream thus gets one request per idle spell. The ticks run whether or not
@@ -835,29 +843,6 @@ The prescaler, the counts and the requested bits are reset by ``rst_core``.
 ``det_rst_n`` alone and ``apb_rst_n`` alone leave the timer and the register
 as they are.
 
-Errors
-~~~~~~
-
-The write engine ends a re-arm as soon as the stream buffer holds no slot of
-the stream, and ``STATUS.ERROR`` falls then. In the front the re-arm item
-waits until the stream's open fragment has ended, and only that item
-discards the block lost in the error. If a fragment pauses where the block's data ends on a 256-byte
-window boundary, the stream buffer holds no open slot of the stream, and
-``STATUS.ERROR`` can fall long before the discard. The block is then still
-open in the front, and an idle request in that gap would publish it (the
-design review, case 34). The front therefore brings out its re-arm pending
-bits as ``rearm_wait``, and the timer raises no request for a stream whose
-re-arm waits. The signal is a wire from existing flops and adds none.
-
-A close armed before the error, by the timer or by ``FLUSH``, still outlives
-the error when software clears the error before the paused fragment ends. The fix
-belongs to release 1.1's error handling. Either the admission loop's stream
-state drops such a close at the re-arm, or the write engine holds
-``STATUS.ERROR`` until the front has discarded the block. Both change the
-next-state logic of several hundred registers, which an ECO on the routed
-database cannot carry within its 1,000-cell target. Release 1.2 leaves it
-open, and the interface note (Error state) gives the software workaround.
-
 Rate changes
 ~~~~~~~~~~~~
 
@@ -872,7 +857,7 @@ and waits until their ``STATUS[3]`` reads 0 and their pointer posts have
 arrived. The FIFO must be empty first, because a flush item goes ahead of
 FIFO beats and a fragment left in the FIFO opens a new block after it (the
 design review, case 35). A stream in error needs no flush, since its timer is
-off while it is in error and while its re-arm waits. The interface note gives
+off until its re-arm has ended. The interface note gives
 the procedure (Resets and rate changes).
 
 ECO
@@ -918,6 +903,122 @@ release 1.1's. Every hand-off view (GDS, netlists, SPEF, the SDC of each
 mode, LEF, the Liberty view of each mode and corner) is rebuilt from the
 ECO's layout. The figures of release 1.2 are in record r10 (idle flush ECO),
 and its checks are listed under Verification.
+
+Errors and re-arm
+-----------------
+
+A stream goes into error when one of its descriptor reads fails or times out
+(Write engine). The block that is open at that moment is lost. None of its
+data is published and no pointer post covers it, and the closed blocks whose
+slots are still in the stream buffer are drained with it. A re-arm brings the
+stream back at the published ``WR_PTR``. The same re-arm also runs for a
+``CLEAR_ERROR`` to a stream that is disabled but not in error.
+
+Re-arm
+~~~~~~
+
+``CLEAR_ERROR`` is taken only while the stream is disabled. It reaches the
+block builder and the write engine in the same core cycle, and from then on
+the stream counts as in error until the engine ends the re-arm. The steps are
+these:
+
+#. The front injects a re-arm item once the stream has no fragment open. The
+   item discards the open block, sets P to ``WR_PTR`` and loads the block
+   number from the engine's post count. An item that finds a fragment open
+   waits for its end, which comes with its last beat or with ``det_rst_n``.
+#. The discard passes the realigner, which clears the stream's residue, and
+   reaches the stream buffer, which closes the stream's open slot.
+#. The engine ends the re-arm once the discard has reached the stream buffer,
+   the buffer holds no slot of the stream and no request of the stream is in
+   flight. ``STATUS.ERROR`` and its cause fall then, the descriptor window is
+   cleared and reads start again from the page of ``WR_PTR``.
+
+Every beat, fill beat and close of the lost block enters the pipeline ahead
+of the discard, so all of them reach the stream buffer while the stream is
+still in error and are drained without a write or a post. Until the re-arm
+ends, each fragment of the stream whose first beat reaches the front is
+dropped whole, counted in ``DROP_COUNT`` and sets ``ERR_STATUS[s]``, and no
+fragment opens a block. The later beats of the lost fragment are drained and
+not counted again. A lost fragment that ``det_rst_n`` cuts short counts in
+``LENERR_COUNT``, as any other fragment would.
+
+The wait for the discard matters because an empty stream buffer does not show
+that the lost block is gone. A block whose data ends on a 256-byte window
+boundary leaves no open slot while its next fragment is paused (the design
+review, case 34).
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+A block's sequence number is one more than that of the stream's last block
+whose pointer post was sent, or 0 if no post has been sent since
+``pcie_rst_n``. The engine's post count per stream is that number. The front
+keeps its own copy, which steps at each close and is loaded from the post
+count by the re-arm item, as P is loaded from ``WR_PTR``. Neither the lost
+open block, nor closed blocks drained at the error, nor a close that fires
+while the stream is in error, keep a number.
+
+A post that is in the sender when the error or ``CLEAR_ERROR`` arrives can
+still leave in the next cycle, and it moves ``WR_PTR`` and the count together.
+No post of the stream leaves after that cycle, and the re-arm item reads both
+values at least two cycles after ``CLEAR_ERROR``, so it loads final values.
+
+For example, a stream enabled at start-up queues blocks 0 and 1 behind its
+first descriptor read and holds block 2 open. The read fails, the three blocks
+are lost and nothing is posted, so the first block after the re-arm carries 0
+and starts at ``WR_PTR`` 0.
+
+Orders of events
+~~~~~~~~~~~~~~~~
+
+The events below can come in any order. The table gives the outcome of each
+for a stream that is in error or in a re-arm, and no order changes it.
+
+===============================================  ==============================================
+Event                                            Outcome
+===============================================  ==============================================
+``CLEAR_ERROR`` with no fragment of the stream   The discard follows within a few cycles, and
+open                                             ``STATUS.ERROR`` falls once the stream's slots
+                                                 are drained
+``CLEAR_ERROR`` while a fragment is paused       ``STATUS.ERROR`` stays 1 until the fragment
+                                                 ends and the discard has reached the stream
+                                                 buffer
+``ENABLE`` 1 before the re-arm has ended         The stream is enabled but still in error.
+                                                 Its fragments are dropped and counted until
+                                                 ``STATUS.ERROR`` falls
+End of the open fragment, before or after        Its beats are drained. After ``CLEAR_ERROR``
+``CLEAR_ERROR``                                  the discard follows at once
+The stream's next fragment right behind the      Its first beat finds the stream in error. The
+paused fragment's end                            fragment is dropped whole and counted
+Close armed before the error (``FLUSH`` or the   It fires at the end of the fragment while the
+idle timer)                                      stream is in error. The block gets its table
+                                                 and trailer and is drained without a post
+``FLUSH`` in error, or while the re-arm waits,   The lost block closes in error and is drained.
+with no fragment open                            After the discard a ``FLUSH`` finds no block
+                                                 and does nothing
+``FLUSH`` in error with a fragment open          The close is armed and fires at the
+                                                 fragment's end, as a close armed before the
+                                                 error does
+Idle tick                                        No request, since the stream is in error
+``det_rst_n``                                    The open fragment ends as a length error. Its
+                                                 fill beats and an armed close are drained,
+                                                 and a waiting discard follows
+A second ``CLEAR_ERROR`` before the re-arm ends  The re-arm waits for a discard that follows
+                                                 the second write
+===============================================  ==============================================
+
+Releases 1.x
+~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 ended the re-arm as soon as the stream buffer held no
+slot of the stream, before the block builder had discarded the lost block. A
+close armed before the error then published the lost block when its data
+ended on a window boundary, and the rest of a paused fragment was written past
+``WR_PTR``. Release 1.2 kept the idle timer off while a re-arm waited, which
+closed the timer's route only. On those releases software waits until the
+stream's open fragment has ended, or applies ``det_rst_n``, before it writes
+``CLEAR_ERROR``. Their block number steps at every close, so blocks drained or
+closed in an error take numbers.
 
 Protocol models
 ---------------

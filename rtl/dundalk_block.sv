@@ -58,6 +58,7 @@ module dundalk_block
   input  logic [NUM_STREAMS-1:0][31:5]  rd_ptr,
   input  logic [NUM_STREAMS-1:0][3:0]   ring_log2,
   input  logic [NUM_STREAMS-1:0][31:0]  wr_ptr,
+  input  logic [NUM_STREAMS-1:0][15:0]  block_number,   // next block after a re-arm
   output logic [NUM_STREAMS-1:0]        drop_pulse,
   output logic [NUM_STREAMS-1:0]        lenerr_pulse,
   output logic                          badtid_pulse,
@@ -68,7 +69,6 @@ module dundalk_block
   logic [NUM_STREAMS-1:0] beat;
   logic [NUM_STREAMS-1:0] idle_req;
   logic [NUM_STREAMS-1:0] flush_any;
-  logic [NUM_STREAMS-1:0] rearm_wait;
 
   // FRONT TO EMITTER
   logic                 emit_room;
@@ -127,7 +127,6 @@ module dundalk_block
     .stream_enable(stream_enable),
     .stream_err(stream_err),
     .block_open(block_open),
-    .rearm_wait(rearm_wait),
     .idle_req(idle_req)
   );
 
@@ -157,11 +156,11 @@ module dundalk_block
     .rd_ptr(rd_ptr),
     .ring_log2(ring_log2),
     .wr_ptr(wr_ptr),
+    .block_number(block_number),
     .drop_pulse(drop_pulse),
     .lenerr_pulse(lenerr_pulse),
     .badtid_pulse(badtid_pulse),
     .block_open(block_open),
-    .rearm_wait(rearm_wait),
     .emit_room(emit_room),
     .item_valid(item_valid),
     .item_stream(item_stream),

@@ -31,11 +31,11 @@ module dundalk_block_front
   input  logic [NUM_STREAMS-1:0][31:5]  rd_ptr,
   input  logic [NUM_STREAMS-1:0][3:0]   ring_log2,
   input  logic [NUM_STREAMS-1:0][31:0]  wr_ptr,
+  input  logic [NUM_STREAMS-1:0][15:0]  block_number,
   output logic [NUM_STREAMS-1:0]        drop_pulse,
   output logic [NUM_STREAMS-1:0]        lenerr_pulse,
   output logic                          badtid_pulse,
   output logic [NUM_STREAMS-1:0]        block_open,
-  output logic [NUM_STREAMS-1:0]        rearm_wait,       // a re-arm waits for the open fragment to end
 
   // ITEMS TO THE EMITTER
   input  logic                          emit_room,
@@ -208,6 +208,7 @@ module dundalk_block_front
   logic                   f2_clk;
   stream_state_t          state_pre;
   logic [31:4]            rearm_start;
+  logic [15:0]            rearm_number;
   logic                   first_cut;
   logic [11:0]            first_remaining;
   logic [4:0]             first_hi;
@@ -235,6 +236,7 @@ module dundalk_block_front
   logic [31:4]            f2_read;
   stream_state_t          f2_state;
   logic [31:4]            f2_rearm_start;
+  logic [15:0]            f2_rearm_number;
   logic [31:4]            rearm_after;
   logic [4:0]             f2_base_row;
   logic                   f2_first_cut;
@@ -277,7 +279,6 @@ module dundalk_block_front
   // A re-arm waits for the end of the stream's open fragment. A flush goes at once and is
   // armed in the stream state if it finds a fragment open.
   assign rearm_ready = rearm_pending & ~frag_open_now;
-  assign rearm_wait = rearm_pending;
   assign flush_ready = flush_pending;
   assign inject = |{reset_pending, rearm_ready, flush_ready};
 
@@ -438,10 +439,12 @@ module dundalk_block_front
   always_comb begin
     state_pre = '0;
     rearm_start = '0;
+    rearm_number = '0;
     for (int s = 0; s < S; s++) begin
       if (f1_select[s]) begin
         state_pre = state[s];
         rearm_start = wr_ptr[s][31:4];
+        rearm_number = block_number[s];
       end
     end
   end
@@ -486,6 +489,7 @@ module dundalk_block_front
     f2_read <= {f1_rd, 1'b0};
     f2_state <= (f2_valid && f2_stream == f1_stream) ? nx : state_pre;
     f2_rearm_start <= rearm_start;
+    f2_rearm_number <= rearm_number;
     f2_base_row <= 5'(f1_stream * BLOCKS);
     f2_first_cut <= first_cut;
     f2_first_remaining <= first_remaining;
@@ -589,6 +593,7 @@ module dundalk_block_front
           nx.after_close = rearm_after;
           nx.left = BLOCK_UNITS;
           nx.fragments = '0;
+          nx.block_number = f2_rearm_number;
         end
       end
       default: begin

@@ -9,7 +9,6 @@ module dundalk_block_idle #(
   input  logic [NUM_STREAMS-1:0]        stream_enable,
   input  logic [NUM_STREAMS-1:0]        stream_err,
   input  logic [NUM_STREAMS-1:0]        block_open,
-  input  logic [NUM_STREAMS-1:0]        rearm_wait,
   output logic [NUM_STREAMS-1:0]        idle_req
 );
 
@@ -37,11 +36,9 @@ module dundalk_block_idle #(
   // IDLE COUNTS
   // A tick compares the count as it stands before the tick adds to it, so the
   // request comes between 256 N and 256 (N + 1) cycles after the last beat.
-  // No request is raised while a re-arm waits: the open block is then the one
-  // that the error lost, and a flush would publish it.
   for (genvar s = 0; s < S; s++) begin : g_stream
     assign idle_req[s] = tick & ~beat[s] & limit_on & (idle_ticks_q[s] >= idle_limit)
-                       & stream_enable[s] & ~stream_err[s] & block_open[s] & ~rearm_wait[s] & ~requested_q[s];
+                       & stream_enable[s] & ~stream_err[s] & block_open[s] & ~requested_q[s];
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -137,6 +137,7 @@ module dundalk_dma
   logic [2:0]           rd_beat;
   logic [255:0]         rd_data;
   logic [S-1:0]         stream_idle;
+  logic [S-1:0]         stream_discard;
 
   // Registers and stream state
   logic [S-1:0]         stream_enable;
@@ -149,6 +150,7 @@ module dundalk_dma
   logic [S-1:0]         flush_req;
   logic [S-1:0]         rearm_req;
   logic [S-1:0][31:0]   wr_ptr;
+  logic [S-1:0][15:0]   block_number;
   logic [S-1:0]         stream_err;
   logic [S-1:0][1:0]    err_cause;
   logic [S-1:0]         block_open;
@@ -281,6 +283,7 @@ module dundalk_dma
     .rd_ptr(rd_ptr),
     .ring_log2(ring_log2),
     .wr_ptr(wr_ptr),
+    .block_number(block_number),
     .drop_pulse(drop_pulse),
     .lenerr_pulse(lenerr_pulse),
     .badtid_pulse(badtid_pulse),
@@ -354,7 +357,8 @@ module dundalk_dma
     .rd_slot(rd_slot),
     .rd_beat(rd_beat),
     .rd_data(rd_data),
-    .stream_idle(stream_idle)
+    .stream_idle(stream_idle),
+    .stream_discard(stream_discard)
   );
 
   dundalk_wreng #(
@@ -388,6 +392,7 @@ module dundalk_dma
     .rd_beat(rd_beat),
     .rd_data(rd_data),
     .stream_idle(stream_idle),
+    .stream_discard(stream_discard),
     .stream_enable(stream_enable),
     .ring_log2(ring_log2),
     .desc_base(desc_base),
@@ -395,6 +400,7 @@ module dundalk_dma
     .timeout(timeout),
     .rearm_req(rearm_req),
     .wr_ptr(wr_ptr),
+    .block_number(block_number),
     .stream_err(stream_err),
     .err_cause(err_cause),
     .evt_pulse(evt_pulse),

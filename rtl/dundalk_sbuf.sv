@@ -45,7 +45,8 @@ module dundalk_sbuf
   input  logic [4:0]                    rd_slot,
   input  logic [2:0]                    rd_beat,
   output logic [255:0]                  rd_data,
-  output logic [NUM_STREAMS-1:0]        stream_idle
+  output logic [NUM_STREAMS-1:0]        stream_idle,
+  output logic [NUM_STREAMS-1:0]        stream_discard  // a re-arm's discard reaches the stream
 );
 
   localparam int S = NUM_STREAMS;
@@ -400,6 +401,7 @@ module dundalk_sbuf
   always_comb begin
     for (int s = 0; s < S; s++) begin
       stream_idle[s] = queue_count_q[s] == 6'd0;
+      stream_discard[s] = stream_here[s] & is_discard;
     end
   end
 

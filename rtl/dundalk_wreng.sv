@@ -22,6 +22,7 @@ module dundalk_wreng
   output logic [2:0]                    rd_beat,
   input  logic [255:0]                  rd_data,
   input  logic [NUM_STREAMS-1:0]        stream_idle,
+  input  logic [NUM_STREAMS-1:0]        stream_discard,
 
   // REGISTERS
   input  logic [NUM_STREAMS-1:0]        stream_enable,
@@ -31,6 +32,7 @@ module dundalk_wreng
   input  logic [15:0]                   timeout,
   input  logic [NUM_STREAMS-1:0]        rearm_req,
   output logic [NUM_STREAMS-1:0][31:0]  wr_ptr,
+  output logic [NUM_STREAMS-1:0][15:0]  block_number,   // next block of each stream
   output logic [NUM_STREAMS-1:0]        stream_err,
   output logic [NUM_STREAMS-1:0][1:0]   err_cause,
   output logic [NUM_STREAMS-1:0]        evt_pulse,
@@ -208,6 +210,7 @@ module dundalk_wreng
       .rearm_req    (rearm_req[s]),
       .idle         (stream_idle[s]),
       .inflight     (inflight[s]),
+      .discard      (stream_discard[s]),
       .head_ready   (head_ready[s]),
       .head_masked  (head_masked[s]),
       .head_page    (head_window[s][23:12]),
@@ -239,7 +242,8 @@ module dundalk_wreng
       .cause        (err_cause[s]),
       .err_pulse    (err_pulse[s]),
       .evt_pulse    (evt_pulse[s]),
-      .wr_ptr       (wr_ptr[s])
+      .wr_ptr       (wr_ptr[s]),
+      .block_number (block_number[s])
     );
   end
 

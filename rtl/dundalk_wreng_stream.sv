@@ -13,6 +13,7 @@ module dundalk_wreng_stream
   input  logic        rearm_req,
   input  logic        idle,          // no slot of the stream in the stream buffer
   input  logic        inflight,      // a request of the stream waits in the engine
+  input  logic        discard,       // the block builder's re-arm discard reaches the stream buffer
 
   // HEAD SLOT
   input  logic        head_ready,
@@ -52,7 +53,8 @@ module dundalk_wreng_stream
   output logic [1:0]  cause,
   output logic        err_pulse,
   output logic        evt_pulse,
-  output logic [31:0] wr_ptr
+  output logic [31:0] wr_ptr,
+  output logic [15:0] block_number   // number of the stream's next block
 );
 
   localparam int TAGS = 4;
@@ -60,8 +62,10 @@ module dundalk_wreng_stream
 
   logic                   err_q;
   logic                   rearm_q;
+  logic                   discarded_q;      // the re-arm's discard has reached the stream buffer
   logic [1:0]             cause_q;
   logic [31:0]            wr_ptr_q;
+  logic [15:0]            block_number_q;
   logic [9:0]             page_group_q;     // ring group of the last page sent
   logic [1:0]             base_q;           // group slot of the oldest group in the window
   logic [2:0]             ahead_q;          // groups requested from the base on
@@ -143,8 +147,10 @@ module dundalk_wreng_stream
   assign read_slot = tiny ? 2'd0 : ((base_q + ahead_q[1:0]) & GROUP_MASK);
 
   // EVENTS
+  // A re-arm ends only once the block builder's discard has reached the stream buffer, because
+  // the lost block's last beats and closing slots arrive ahead of it and must still be drained.
   assign retire = grant_data & (head_group != base_q);
-  assign finish = rearm_q & idle & ~inflight;
+  assign finish = rearm_q & discarded_q & idle & ~inflight;
   assign park = ~enable & idle & ~inflight & ~busy;
   assign clear = finish | park;
   assign clear_page_group = finish ? wr_ptr_q[23:14] : page_group_q;
@@ -169,8 +175,10 @@ module dundalk_wreng_stream
     if (rst) begin
       err_q <= 1'b0;
       rearm_q <= 1'b0;
+      discarded_q <= 1'b0;
       cause_q <= '0;
       wr_ptr_q <= '0;
+      block_number_q <= '0;
       page_group_q <= '0;
       base_q <= '0;
       ahead_q <= '0;
@@ -196,9 +204,17 @@ module dundalk_wreng_stream
         rearm_q <= 1'b1;
       end
 
-      // published pointer
+      // A discard in the cycle of a new CLEAR_ERROR belongs to the earlier one.
+      if (rearm_req) begin
+        discarded_q <= 1'b0;
+      end else if (discard) begin
+        discarded_q <= 1'b1;
+      end
+
+      // published pointer and block number
       if (post_sent) begin
         wr_ptr_q <= post_value;
+        block_number_q <= block_number_q + 16'd1;
       end
       if (grant_data) begin
         page_group_q <= head_page[23:14];
@@ -273,6 +289,7 @@ module dundalk_wreng_stream
   assign err_pulse = err_pulse_q;
   assign evt_pulse = evt_pulse_q;
   assign wr_ptr = wr_ptr_q;
+  assign block_number = block_number_q;
 
   // CHECKS
 `ifndef SYNTHESIS
