@@ -15,7 +15,7 @@ MODES := FULL HALF SHIFT
 export FLOW_HOME THREADS NUM_STREAMS
 
 .PHONY: all synth floorplan pdn place scan cts route route-fixes final flow-ci check-floorplan check-floorplan-bad \
-        scan-sim equivalence clock-report timing pictures early signoff model ci handoff FORCE
+        scan-sim equivalence clock-report timing hold-buffers hold-buffers-bad pictures early signoff model ci handoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -73,7 +73,7 @@ $(LAYOUT_DIR)/3b_scan.sum: FORCE
 $(LAYOUT_DIR)/4_cts.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl,LIBRARIES PLACEMENT SCAN CLOCK_TREE)
 
-$(LAYOUT_DIR)/5_route.sum: FORCE
+$(LAYOUT_DIR)/5a_route.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/route.tcl flow/lib/clock.tcl,LIBRARIES PLACEMENT ROUTING)
 
 $(LAYOUT_DIR)/6_eco.sum: FORCE
@@ -84,12 +84,29 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sum $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sum $(LAYOUT_DIR)/2_pdn.odb
 $(LAYOUT_DIR)/3b_scan.odb: $(LAYOUT_DIR)/3b_scan.sum $(LAYOUT_DIR)/3_place.odb
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sum $(LAYOUT_DIR)/3b_scan.odb
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sum $(LAYOUT_DIR)/4_cts.odb
+$(LAYOUT_DIR)/5a_route.odb: $(LAYOUT_DIR)/5a_route.sum $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sum $(LAYOUT_DIR)/5_route.odb
 
 $(LAYOUT_DIR)/%.odb:
 	$(layout_run) flow/$(word 2,$(subst _, ,$*)).tcl > $(LAYOUT_DIR)/$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*.log; exit 1; }
 	$(layout_log_check) $(LAYOUT_DIR)/$*.log
+
+# HOLD ON EXTRACTED WIRES
+# One process a mode, SHIFT then FULL, each on the wires of the stage before
+# it. The FULL round writes 5_route, which the route fixes read.
+define hold_round
+$(LAYOUT_DIR)/$(3).sum: FORCE
+	$$(call sums,$$(LAYOUT_COMMON) flow/hold.tcl,LIBRARIES PLACEMENT ROUTING,ROUND_MODE=$(1))
+
+$(LAYOUT_DIR)/$(3).odb: $(LAYOUT_DIR)/$(3).sum $(LAYOUT_DIR)/$(2).odb
+	ROUND_MODE=$(1) ROUND_INPUT=$(2) ROUND_OUTPUT=$(3) \
+	$$(layout_run) flow/hold.tcl > $(LAYOUT_DIR)/$(3).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(3).log; exit 1; }
+	$$(layout_log_check) $(LAYOUT_DIR)/$(3).log
+	grep '^ROUTE' $(LAYOUT_DIR)/$(3).log
+endef
+
+$(eval $(call hold_round,SHIFT,5a_route,5b_hold_shift))
+$(eval $(call hold_round,FULL,5b_hold_shift,5_route))
 
 # FINAL LAYOUT AND VIEWS
 final: $(LAYOUT_DIR)/final.gds
@@ -101,10 +118,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # REPORTS
-# Timing at the slow corner in each functional mode, and the trees' insertion
-# and skew in every mode.
-timing: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/final.def
-	for stage in 3_place 4_cts final; do for mode in $(MODES); do \
+# Timing in each mode at both corners, by default of the placed design, the
+# tree stage and the final layout: make timing TIMING_STAGES="5b_hold_shift 5_route"
+# gives the routing stage before and after its FULL round.
+TIMING_STAGES ?= 3_place 4_cts final
+
+timing: $(patsubst %,$(LAYOUT_DIR)/%.odb,$(filter-out final,$(TIMING_STAGES))) $(if $(filter final,$(TIMING_STAGES)),$(LAYOUT_DIR)/final.def)
+	for stage in $(TIMING_STAGES); do for mode in $(MODES); do \
 	  REPORT_STAGE=$$stage REPORT_MODE=$$mode $(layout_run) flow/report.tcl > $(LAYOUT_DIR)/report_$${stage}_$$mode.log 2>&1 || exit 1; \
 	  grep '^TIMING' $(LAYOUT_DIR)/report_$${stage}_$$mode.log; \
 	done; done
@@ -155,6 +175,27 @@ clock-report-bad: $(LAYOUT_DIR)/4_cts.odb
 	after=$$($(call clock_figure,slew slow,worst,$(CHECKS_DIR)/clock_weak_clock_leaf_report.log)); \
 	echo "worst clock slew at SS $$before ps undamaged, $$after ps with a weak leaf"; \
 	awk -v a="$$before" -v b="$$after" 'BEGIN {exit !(a != "" && b != "" && b > a + 50)}' || { echo "the weak leaf did not raise the worst clock slew by 50 ps"; exit 1; }
+
+# HOLD BUFFERS
+# Buffers and delay cells added after synthesis outside the clock network, by
+# the class of path that each serves. The report must fail on a copy of the
+# synthesized netlist that lacks its first buffer, which would then count as
+# added.
+HOLD_STAGE ?= final
+HOLD_LOG = $(LAYOUT_DIR)/hold_buffers_$(HOLD_STAGE).log
+
+hold-buffers: $(if $(filter final,$(HOLD_STAGE)),$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/$(HOLD_STAGE).odb) $(NETLIST)
+	HOLD_STAGE=$(HOLD_STAGE) $(layout_run) scripts/hold_buffers.tcl > $(HOLD_LOG) 2>&1 || { grep '^HOLD' $(HOLD_LOG) || tail -20 $(HOLD_LOG); exit 1; }
+	grep '^HOLD' $(HOLD_LOG)
+
+hold-buffers-bad: $(LAYOUT_DIR)/final.def $(NETLIST)
+	mkdir -p $(CHECKS_DIR)/netlist
+	awk '!cut && /^  BUF/ {skip = 1; cut = 1} skip {if ($$0 == "  );") skip = 0; next} 1' $(NETLIST) > $(CHECKS_DIR)/netlist/$(notdir $(NETLIST))
+	cp $(SYNTH_DIR)/cell_count.rpt $(CHECKS_DIR)/netlist/
+	if HOLD_NETLIST=$(CHECKS_DIR)/netlist/$(notdir $(NETLIST)) $(layout_run) scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers_bad.log 2>&1; then \
+	  grep '^HOLD' $(CHECKS_DIR)/hold_buffers_bad.log; echo "the hold buffer report passed a netlist without its first buffer"; exit 1; \
+	fi
+	grep '^HOLD FAIL .* cells, synthesis reported' $(CHECKS_DIR)/hold_buffers_bad.log
 
 # Reduced copies of the final pictures for a run record: make run-pictures RUN=r07
 RUN ?= latest
@@ -264,7 +305,8 @@ GATE_CELLS := $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v $(wildcard $(CELL
 
 .PHONY: run-pictures own-checks clock-report-bad xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad
 
-own-checks: xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad scan-sim clock-report clock-report-bad check-floorplan
+own-checks: xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad scan-sim clock-report clock-report-bad check-floorplan \
+            hold-buffers hold-buffers-bad
 
 # LVT and SLVT copies of the kit's RVT cell models, as for the scan simulation.
 $(CHECKS_DIR)/cells_%.v:

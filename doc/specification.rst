@@ -601,11 +601,11 @@ other paths:
 - Paths into the output registers from the write engine's main-tree
   registers lose the same lead, within that row too.
 - Paths out of the input registers into the main tree gain it for setup and
-  lose it for hold. Short ones get hold delay from the flow's hold repair,
-  and the hold-buffer table counts them by class.
+  lose it for hold. Short ones get hold delay from the flow's hold repair
+  (Hold repair), and the hold-buffer report counts them by class.
 - Scan. In SHIFT the branch meets the core tree's mean, so scan links
   leaving or entering the branch see about the main tree's own spread.
-  Hold repair in SHIFT buffers those that need it, and the hold-buffer table
+  Hold repair in SHIFT buffers those that need it, and the hold-buffer report
   counts them.
 
 West port
@@ -678,6 +678,35 @@ at the typical and fast corners and 75 ps at the slow corner, in every mode.
 Sign-off holds register clock pins to 60 ps at the typical corner; the slow
 figure is that limit scaled by the cells' slow-to-typical ratio of about
 1.25.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired in four rounds of the routing stage. The first two run on
+global routes, the last two on the extracted wires of the detailed routes,
+since the routed core tree comes out faster than the global routes foretold
+and inputs into the smaller trees lose up to 20 ps against the mean arrival.
+
+==========================  ============  ==============================
+Round                       Margin (ps)   Reason
+==========================  ============  ==============================
+FULL, global routes         -0.1          no padding of ends that meet
+                                          hold
+SHIFT, global routes        0             a SHIFT pad on an east output
+                                          costs FULL output setup
+SHIFT, extracted wires      8             crossings from the detector
+                                          side read up to 6 ps worse in
+                                          sign-off
+FULL, extracted wires       5             the sign-off timer's few ps
+==========================  ============  ==============================
+
+Each round on extracted wires runs in a process of its own, which reads the
+routed database, extracts it and reads the mode's constraints after the
+wires, because the port budgets follow the mean clock arrival. The layout
+tool gives a mode that a second ``set_mode`` makes no timing scene, so a
+round that followed another mode in the same session would repair nothing.
+Only ends under the margin are repaired, and the changed nets are routed
+again after each round.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1191,6 +1220,14 @@ rest:
   network at each corner and mode. A copy of the tree stage with one leaf
   delayed, one with the east branch delayed and one with a weak leaf buffer
   must each fail it.
+- The hold-buffer report. Every buffer and delay cell that the flow adds
+  after synthesis outside the clock network is counted by the path that its
+  chain of buffers serves: from an east input port, into an SRAM input, on a
+  scan path (into a scan input, a lockup latch or a scan output), register
+  to register, or another port. A cell is added when its name is not in the
+  synthesized netlist, so the netlist must match the synthesis cell count
+  and hold every register and macro of the layout. A netlist copy without
+  its first buffer must fail it, and so does a cell that fits no class.
 - Utilization, the SLVT share and the floorplan rules (macro places and
   orientation, keep-outs, pin sides, port flops, chains, routing layers), the
   last in CI on the placed design.

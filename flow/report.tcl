@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
-set routed [expr {$stage in {5_route final}}]
+set routed [expr {[string index $stage 0] in {5 6} || $stage eq "final"}]
 
 read_db $layout_dir/$stage.odb
 source $platform/setRC.tcl
@@ -38,10 +38,38 @@ foreach corner {slow fast} {
 }
 puts $summary
 
+# EAST INPUTS
+# Their setup at the slow corner carries the hold delay sized at the fast one.
+set block [ord::get_db_block]
+set die_right [[$block getDieArea] xMax]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set east_inputs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_ports && [[$bterm getBBox] xMax] == $die_right} {
+        lappend east_inputs [$bterm getName]
+    }
+}
+set east_slack inf
+set east_end ""
+foreach path [find_timing_paths -from [get_ports $east_inputs] -path_delay max -corner slow] {
+    if {[get_property $path slack] < $east_slack} {
+        set east_slack [get_property $path slack]
+        set east_end [get_full_name [get_property $path endpoint]]
+    }
+}
+set east_line [format "TIMING %s %s east inputs %d slow setup %.1f to %s" $stage $mode [llength $east_inputs] $east_slack $east_end]
+puts $east_line
+
 # PATHS
 set report $layout_dir/${stage}_[string tolower $mode].rpt
 set fh [open $report w]
 puts $fh $summary
+puts $fh $east_line
 close $fh
 report_checks -path_delay max -format slack_only -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
 
 # GLOBAL ROUTE
-global_route -verbose -congestion_report_file $layout_dir/5_route_congestion.rpt
+global_route -verbose -congestion_report_file $layout_dir/5a_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -24,9 +24,10 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $route_hold_
 # SHIFT runs every tree from scan_clk, so paths between trees and the scan
 # chains have a hold check there that no functional mode makes. Hold is
 # repaired in SHIFT too. The first set_mode drops the main mode's
-# constraints. No margin is kept here: every SHIFT pad on an east output
-# comes off its FULL setup from the pin, and the trees' moves once routed are
-# repaired on extracted wires below.
+# constraints. A second one would leave its mode untimed, so the rounds on
+# extracted wires run as stages of their own. No margin is kept here: every
+# SHIFT pad on an east output comes off its FULL setup from the pin, and the
+# trees' moves once routed are repaired in those rounds.
 set_mode SHIFT
 read_sdc [dict get $mode_sdc SHIFT]
 set_propagated_clock [all_clocks]
@@ -77,32 +78,7 @@ check_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $layout_dir/5_route_drc.rpt
-
-# HOLD ON EXTRACTED WIRES
-# Routed, the large core tree speeds up more than the global routes foretold,
-# and inputs into the smaller trees lost up to 20 ps of hold against the mean
-# arrival. Hold is repaired once more on extracted wires, and the changed nets
-# are routed again.
-load_extracted_parasitics $layout_dir/5_route_repair.spef
-global_route -start_incremental
-repair_timing -hold -hold_margin $shift_extracted_hold_margin -hold_missed_only
-
-# FULL was last repaired on global routes, and an SRAM input of the detector
-# domain came out 0.2 ps short at FF once extracted. FULL gets the same
-# round.
-set_mode FULL
-read_sdc $main_sdc
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $layout_dir/5_route_repair.spef
-}
-repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $layout_dir/5_route_drc.rpt
-filler_placement $filler_cells
+detailed_route -output_drc $layout_dir/5a_route_drc.rpt
 global_connect
-check_placement
 
-write_stage 5_route
+write_stage 5a_route

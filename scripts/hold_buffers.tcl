@@ -1,19 +1,132 @@
 source flow/setup.tcl
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "final"}]
+set netlist [expr {[info exists ::env(HOLD_NETLIST)] ? $::env(HOLD_NETLIST) : "build/synth/$top.v"}]
 read_db $layout_dir/$stage.odb
 set block [ord::get_db_block]
 set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# Hold repair names its buffers hold<N>. A chain of them is followed through
-# every buffer up to the driving cell or port, and down to the loads.
+proc fail {message} {
+    puts "HOLD FAIL $message"
+    exit 1
+}
+
+# The layout names escape brackets and the netlist does not.
+proc plain_name {name} {
+    string map {\\ {}} $name
+}
+
+# SYNTHESIZED NETLIST
+# A cell is new if its name is not in the netlist. The netlist must be whole
+# and belong to this layout, because a lost statement would count its cell as
+# added: its cell count must equal the synthesis report beside it, and every
+# register and macro of it must stand in the layout under its own name.
+if {![file readable $netlist]} {
+    fail "no synthesized netlist at $netlist"
+}
+set synthesized [dict create]
+set module 0
+set last ""
+set fh [open $netlist]
+while {[gets $fh line] >= 0} {
+    if {[regexp "^module $top\\(" $line]} {
+        set module 1
+    } elseif {[regexp {^  ([A-Za-z]\w*) \\?(\S+)\s+\($} $line -> master name]} {
+        dict set synthesized $name $master
+    }
+    if {[string trim $line] ne ""} {
+        set last [string trim $line]
+    }
+}
+close $fh
+if {!$module || $last ne "endmodule"} {
+    fail "$netlist holds no whole module $top"
+}
+set count_report [file join [file dirname $netlist] cell_count.rpt]
+if {![file readable $count_report]} {
+    fail "no cell count beside $netlist"
+}
+set fh [open $count_report]
+regexp -line {^cells (\d+)$} [read $fh] -> reported
+close $fh
+if {![info exists reported] || $reported != [dict size $synthesized]} {
+    fail "$netlist has [dict size $synthesized] cells, synthesis reported [expr {[info exists reported] ? $reported : "none"}]"
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [plain_name [$inst getName]] $inst
+}
+set missing {}
+dict for {name master} $synthesized {
+    if {[regexp {^(DFF|SDF|DHL|DLL|fake)} $master] && ![dict exists $placed $name]} {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    fail "[llength $missing] registers and macros of $netlist are not in $stage, such as [lindex $missing 0]"
+}
+
+# CLOCK NETWORK
+# Every cell from the clock ports through buffers, gates and muxes to the
+# register and macro clock pins. A clock gate passes its clock from CLK only.
+# The causes below need the extracted wires, which go in ahead of the
+# constraints, since the port budgets follow the mean clock arrival.
+set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "FULL"}]
+set causes_asked [info exists ::env(HOLD_CAUSES)]
+set ::clock_tree_built 1
+if {$causes_asked} {
+    source $platform/setRC.tcl
+    load_extracted_parasitics $layout_dir/hold_${stage}_$mode.spef
+}
+read_sdc [dict get $mode_sdc $mode]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+set clock_cells [dict create]
+set waiting [lmap port [lsort -unique $clock_ports] {[$block findBTerm $port] getNet}]
+set seen [dict create]
+while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} continue
+        if {[string match ICG* [$master getName]]} {
+            if {$pin ne "CLK"} continue
+        } elseif {[$master findMTerm CLK] ne "NULL"} {
+            continue
+        }
+        dict set clock_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend waiting [$output getNet]
+            }
+        }
+    }
+}
+
+# CHAINS
+# A chain runs through buffers and delay cells from a driving cell or port to
+# the cells and ports that it feeds.
 proc is_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
 proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return [list none ""]
+    }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
-            return [list port [$bterm getName]]
+            return [list port $bterm]
         }
     }
     foreach iterm [$net getITerms] {
@@ -24,34 +137,31 @@ proc net_driver {net} {
     return [list none ""]
 }
 
-proc source_of {inst} {
+proc chain_source {inst} {
     while 1 {
-        set net [[$inst findITerm A] getNet]
-        lassign [net_driver $net] kind what
-        if {$kind ne "pin"} {
+        lassign [net_driver [[$inst findITerm A] getNet]] kind what
+        if {$kind ne "pin" || ![is_buffer [$what getInst]]} {
             return [list $kind $what]
         }
-        set driver [$what getInst]
-        if {![is_buffer $driver] || [string match input* [$driver getName]]} {
-            return [list pin $what]
-        }
-        set inst $driver
+        set inst [$what getInst]
     }
 }
 
-proc loads_of {inst} {
+proc chain_loads {inst} {
     set loads {}
     set waiting [list [[$inst findITerm Y] getNet]]
     while {[llength $waiting]} {
         set waiting [lassign $waiting net]
+        if {$net eq "NULL"} continue
         foreach bterm [$net getBTerms] {
-            lappend loads [list port [$bterm getName]]
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend loads [list port $bterm]
+            }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            if {[is_buffer $load]} {
-                lappend waiting [[$load findITerm Y] getNet]
+            if {[is_buffer [$iterm getInst]]} {
+                lappend waiting [[[$iterm getInst] findITerm Y] getNet]
             } else {
                 lappend loads [list pin $iterm]
             }
@@ -60,168 +170,142 @@ proc loads_of {inst} {
     return $loads
 }
 
-proc clock_net {inst} {
-    foreach pin {CLK clk wclk rclk} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            return [[$iterm getNet] getName]
-        }
-    }
-    return ""
+# Input ports on the east edge, by their pins
+set die_right [[$block getDieArea] xMax]
+proc east_input {bterm} {
+    global die_right clock_ports
+    expr {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_ports && [[$bterm getBBox] xMax] == $die_right}
 }
 
-# The launch and capture of a register-to-register buffer are those of the
-# worst hold path through it at the fast corner.
-set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "FULL"}]
-set ::clock_tree_built 1
-read_sdc [dict get $mode_sdc $mode]
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-if {[string match 4_* $stage] || [string match 3* $stage]} {
-    estimate_parasitics -placement
-} else {
-    load_extracted_parasitics $layout_dir/hold_${stage}_$mode.spef
-}
-
-proc path_group {inst} {
-    set path [find_timing_paths -through [get_pins [$inst getName]/A] -path_delay min -corner fast]
-    if {$path eq ""} {
-        return unconstrained
+proc scan_load {load} {
+    lassign $load kind what
+    if {$kind eq "port"} {
+        return [string match scan_out* [$what getName]]
     }
-    set block [ord::get_db_block]
-    set ends {}
-    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
-        if {[get_property $point is_port]} {
-            return port
-        }
-        lappend ends [$block findInst [get_full_name [get_property $point instance]]]
-    }
-    lassign $ends launch capture
-    set launch_clock [clock_net $launch]
-    set capture_clock [clock_net $capture]
-    if {[string match u_*_clk.* [$launch getName]] || [string match u_*_clk.* [$capture getName]]} {
-        return clock_mux
-    } elseif {$launch_clock eq $capture_clock} {
-        return same_leaf
-    } elseif {[[$launch getMaster] isBlock]} {
-        return from_sram
-    } elseif {[[$capture getMaster] isBlock]} {
-        return to_sram
-    } elseif {[clock_tree_of $launch] ne [clock_tree_of $capture]} {
-        return across_trees
-    } elseif {[on_east_branch $launch] && ![on_east_branch $capture]} {
-        return from_east_branch
-    } elseif {![on_east_branch $launch] && [on_east_branch $capture]} {
-        return into_east_branch
-    }
-    return other_leaf
-}
-
-# Registers on the east branch, which runs ahead of the main core tree
-source flow/lib/clock.tcl
-set east_branch [dict create]
-set east_net [$block findNet core_east_clk]
-if {$east_net ne "NULL"} {
-    foreach name [tree_sinks $east_net] {
-        dict set east_branch [file dirname $name] 1
-    }
-}
-proc on_east_branch {inst} {
-    global east_branch
-    dict exists $east_branch [$inst getName]
+    set master [[$what getInst] getMaster]
+    set pin [[$what getMTerm] getName]
+    expr {([string match SDF* [$master getName]] && $pin eq "SI") || ([string match DLL* [$master getName]] && $pin eq "D")}
 }
 
 # CLASSES
-# SRAM inputs come first, then scan links (every load a scan input), then
-# inputs from a port, and the rest are register to register. Register to
-# register is split by the clock nets of launch and capture.
-source flow/lib/scan.tcl
-set counts [dict create]
-set areas [dict create]
-set total 0
+# In this order: from an east input port, into an SRAM input, on a scan path
+# (every load a scan input, a lockup latch or a scan output), and register to
+# register. Chains from another input port or into an output port are port
+# paths. A spare cell, tied at its input and without a load, serves no path.
+set classes {east_input sram_input scan register port spare}
+set class_of [dict create]
+set added 0
+set clock_skipped 0
 foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    incr total
-    set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $units / $units}]
-    lassign [source_of $inst] kind source
-    set loads [loads_of $inst]
+    if {![is_buffer $inst] || [dict exists $synthesized [plain_name [$inst getName]]]} continue
+    if {[dict exists $clock_cells [$inst getName]]} {
+        incr clock_skipped
+        continue
+    }
+    incr added
+    lassign [chain_source $inst] kind source
+    set loads [chain_loads $inst]
+    set pins [lsearch -all -inline -index 0 $loads pin]
     set macro 0
-    set scan 1
-    foreach load $loads {
-        lassign $load load_kind pin
-        if {$load_kind eq "port"} {
-            set scan 0
-            continue
-        }
-        set master [[$pin getInst] getMaster]
-        set name [[$pin getMTerm] getName]
-        if {[$master isBlock]} {
+    foreach load $pins {
+        if {[[[[lindex $load 1] getInst] getMaster] isBlock]} {
             set macro 1
         }
-        if {!(([string match SDF* [$master getName]] && $name eq "SI") || ([string match DLL* [$master getName]] && $name eq "D"))} {
+    }
+    set scan [expr {[llength $loads] > 0}]
+    foreach load $loads {
+        if {![scan_load $load]} {
             set scan 0
         }
     }
-    if {$macro} {
+    if {$kind eq "none"} {
+        set class "no driver"
+    } elseif {![llength $loads]} {
+        set class "no load"
+        if {$kind eq "pin" && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+            set class spare
+        }
+    } elseif {$kind eq "port" && [east_input $source]} {
+        set class east_input
+    } elseif {$macro} {
         set class sram_input
-    } elseif {$scan && [llength $loads]} {
-        set class scan_link/other_leaf
-        if {$kind eq "pin" && [clock_net [$source getInst]] eq [clock_net [[lindex $loads 0 1] getInst]]} {
-            set class scan_link/same_leaf
-        } elseif {$kind eq "pin" && [on_east_branch [$source getInst]] && ![on_east_branch [[lindex $loads 0 1] getInst]]} {
-            set class scan_link/leaves_east_branch
-        }
-    } elseif {$kind eq "port" || ($kind eq "pin" && [string match input* [[$source getInst] getName]])} {
-        set class port_input/other
-        if {[llength [lsearch -all -inline -index 0 $loads pin]] && [on_east_branch [[lindex [lsearch -inline -index 0 $loads pin] 1] getInst]]} {
-            set class port_input/east
-        }
-    } elseif {$kind eq "pin"} {
-        set class register/[path_group $inst]
+    } elseif {$scan} {
+        set class scan
+    } elseif {$kind eq "port" || [llength $pins] < [llength $loads]} {
+        set class port
     } else {
-        set class undriven
+        set class register
     }
-    dict incr counts $class
-    dict set areas $class [expr {[dict exists $areas $class] ? [dict get $areas $class] + $area : $area}]
+    dict set class_of [$inst getName] $class
 }
 
 # REPORT
-set lines [list [format "%-28s %7s %10s" class buffers area_um2]]
-set area_total 0.0
-foreach class [lsort [dict keys $counts]] {
-    lappend lines [format "%-28s %7d %10.2f" $class [dict get $counts $class] [dict get $areas $class]]
-    set area_total [expr {$area_total + [dict get $areas $class]}]
+foreach class $classes {
+    dict set buffers $class 0
+    dict set delays $class 0
+    dict set areas $class 0.0
 }
-lappend lines [format "%-28s %7d %10.2f" total $total $area_total]
+set unclassed {}
+dict for {name class} $class_of {
+    set master [[$block findInst $name] getMaster]
+    if {$class ni $classes} {
+        lappend unclassed "$name ($class)"
+        continue
+    }
+    if {[string match HB* [$master getName]]} {
+        dict incr delays $class
+    } else {
+        dict incr buffers $class
+    }
+    dict set areas $class [expr {[dict get $areas $class] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set lines [list [format "%-12s %8s %8s %10s" class buffers delay area_um2]]
+set totals {0 0 0.0}
+foreach class $classes {
+    lappend lines [format "%-12s %8d %8d %10.2f" $class [dict get $buffers $class] [dict get $delays $class] [dict get $areas $class]]
+    lassign $totals buffer_total delay_total area_total
+    set totals [list [expr {$buffer_total + [dict get $buffers $class]}] [expr {$delay_total + [dict get $delays $class]}] \
+        [expr {$area_total + [dict get $areas $class]}]]
+}
+lappend lines [format "%-12s %8d %8d %10.2f" total {*}$totals]
 set fh [open $layout_dir/hold_buffers_$stage.rpt w]
+puts $fh "$added buffers and delay cells added after synthesis outside the clock network, $clock_skipped on it"
 puts $fh [join $lines \n]
+if {[llength $unclassed]} {
+    puts $fh "unclassed: [join $unclassed {, }]"
+}
 close $fh
+puts "HOLD $stage: $added buffers and delay cells added after synthesis outside the clock network, $clock_skipped on it"
 foreach line $lines {
     puts "HOLD $line"
 }
-if {[dict exists $counts undriven]} {
-    error "[dict get $counts undriven] hold buffers have no driver"
+if {[llength $unclassed]} {
+    fail "[llength $unclassed] cells have no class, such as [lindex $unclassed 0]"
 }
 
 # CAUSES
-# For each endpoint behind a register-to-register hold buffer, the worst hold
-# path at the fast corner is split into the capture clock's lead over the
-# launch clock and the slack left without the hold buffers' delay. Where that
-# slack is negative but the lead covers it, the buffers pay for the tree's
-# skew; where even equal clocks would miss, the data path is short.
-if {![info exists ::env(HOLD_CAUSES)]} {
-    return
+# For each endpoint behind a register-to-register buffer, the worst hold path
+# at the fast corner is split into the capture clock's lead over the launch
+# clock and the slack left without the added cells' delay. Where that slack is
+# negative but the lead covers it, the buffers pay for the tree's skew; where
+# even equal clocks would miss, the data path is short.
+if {!$causes_asked} {
+    exit 0
+}
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/hold_${stage}_$mode.spef
 }
 set seen [dict create]
 set causes [dict create]
 set lines {}
-foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    set pin [get_pins [$inst getName]/A]
+dict for {name class} $class_of {
+    if {$class ni {register scan}} continue
+    set pin [get_pins $name/A]
     set path [find_timing_paths -through $pin -path_delay min -corner fast]
     if {$path eq ""} continue
     set endpoint [get_full_name [get_property $path endpoint]]
-    if {[dict exists $seen $endpoint] || [get_property [get_property $path startpoint] is_port]} continue
+    if {[dict exists $seen $endpoint]} continue
     dict set seen $endpoint 1
     sta::redirect_string_begin
     report_checks -through $pin -path_delay min -corner fast -format full_clock_expanded -digits 2
@@ -240,18 +324,17 @@ foreach inst [$block getInsts] {
             } elseif {$capture_side} {
                 set capture $time
             }
-        } elseif {!$capture_side && [regexp {^\s+([-\d.]+)\s+[-\d.]+\s+[v^]\s+hold\d+/Y} $line -> delay]} {
+        } elseif {!$capture_side && [regexp {^\s+([-\d.]+)\s+[-\d.]+\s+[v^]\s+(\S+)/Y} $line -> delay cell]
+                  && [dict exists $class_of $cell]} {
             set padding [expr {$padding + $delay}]
         } elseif {[regexp {^\s+([-\d.]+)\s+slack} $line -> slack]} {
         }
     }
     if {$launch eq "" || $capture eq "" || $slack eq ""} {
-        error "hold path to $endpoint could not be read"
+        fail "hold path to $endpoint could not be read"
     }
     set lead [expr {$capture - $launch}]
     set bare [expr {$slack - $padding}]
-    set scan [string match */SI $endpoint]
-    set kind [expr {$scan ? "scan_link" : "register"}]
     if {$bare >= 0} {
         set cause met_without
     } elseif {$bare + max($lead, 0) >= 0} {
@@ -259,11 +342,11 @@ foreach inst [$block getInsts] {
     } else {
         set cause short_path
     }
-    dict incr causes $kind/$cause
-    lappend lines [format "%-8s %-11s %8.1f %8.1f %8.1f  %s" $kind $cause $lead $padding $slack $endpoint]
+    dict incr causes $class/$cause
+    lappend lines [format "%-8s %-11s %8.1f %8.1f %8.1f  %s" $class $cause $lead $padding $slack $endpoint]
 }
 set fh [open $layout_dir/hold_causes_${stage}_$mode.rpt w]
-puts $fh "kind     cause           lead  padding    slack  endpoint"
+puts $fh "class    cause           lead  padding    slack  endpoint"
 puts $fh [join $lines \n]
 close $fh
 foreach key [lsort [dict keys $causes]] {
