@@ -176,21 +176,32 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [arrival_spread $core_pins] core_first core_mean core_last
 lassign [arrival_spread $east_pins] east_first east_mean east_last
+# A delay buffer steps the branch by about 24 ps, about as much as the room
+# between the skew target and the east output budgets, so a whole buffer
+# overshoots. The head is made weaker first, a size at a time, and a buffer is
+# added only once the weakest head is not enough; the head then starts again
+# from its strongest size.
 set east_delays {}
-set count 0
+set head_step 0
 while {$east_first < $core_last - $east_skew_target} {
-    set name core_east_delay_$count
-    insert_clock_buffer $name $east_delay_buffer $east_root_net [list [[$block findInst [lindex [concat core_east_head $east_delays] end]] findITerm A]] $x $y
-    lappend east_delays $name
+    incr head_step
+    if {$head_step < [llength $east_head_sizes]} {
+        $east_head swapMaster [[ord::get_db] findMaster [lindex $east_head_sizes $head_step]]
+    } else {
+        set head_step 0
+        $east_head swapMaster [[ord::get_db] findMaster [lindex $east_head_sizes 0]]
+        set name core_east_delay_[llength $east_delays]
+        insert_clock_buffer $name $east_delay_buffer $east_root_net [list [[$block findInst [lindex [concat core_east_head $east_delays] end]] findITerm A]] $x $y
+        lappend east_delays $name
+    }
     estimate_parasitics -placement
     lassign [arrival_spread $east_pins] first east_mean east_last
-    if {$first - $east_first < 1.0} break
+    if {$first - $east_first < 0.1 && $head_step == 0} break
     set east_first $first
-    incr count
 }
 set_dont_touch [get_cells [concat core_east_root core_east_head $east_delays]]
-puts [format "CTS east branch: %d registers, late arrival %.1f to %.1f ps (mean %.1f), %d delay buffers; main core tree %.1f to %.1f ps" \
-    [llength $east_pins] $east_first $east_last $east_mean [llength $east_delays] $core_first $core_last]
+puts [format "CTS east branch: %d registers, late arrival %.1f to %.1f ps (mean %.1f), head %s, %d delay buffers; main core tree %.1f to %.1f ps" \
+    [llength $east_pins] $east_first $east_last $east_mean [[$east_head getMaster] getName] [llength $east_delays] $core_first $core_last]
 
 # SCAN CHAINS BY LEAF
 # Chains stitched by place before the tree changed leaf on most links, and

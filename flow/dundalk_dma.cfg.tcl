@@ -75,6 +75,8 @@ set gated_tree_options {}           ;# further options for the trees behind the 
 set insertion_limit 350             ;# from each clock pin through its mux, ps
 set east_skew_target 80            ;# east branch's earliest register behind the main core tree's latest, ps, placement estimate
 set east_delay_buffer BUFx4_ASAP7_75t_SL
+set east_head_sizes {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}  ;# east branch head, strongest first
 set east_output_flop SDFHx4_ASAP7_75t_SL
 set east_port_buffer BUFx12f_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
