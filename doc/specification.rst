@@ -1163,7 +1163,9 @@ Run               Covers
 ``ring``          Ring wrap, page crossing, refused fragments, a full ring while
                   the other streams go on
 ``errors``        Length errors, bad stream numbers, failed, late and unexpected
-                  completions, time-out and re-arm
+                  completions, time-out and re-arm, blocks lost to an error in
+                  each order of re-arm, ``FLUSH``, timer, ``det_rst_n`` and
+                  fragment ends, sequence numbers after a re-arm
 ``closing``       Every block-closing rule, ``FLUSH``, the idle flush
 ``backpressure``  East stalls against the skid, bank hot spots, every context
                   interleaved
