@@ -15,6 +15,7 @@ MODES := FULL HALF SHIFT
 export FLOW_HOME THREADS NUM_STREAMS
 
 .PHONY: all synth floorplan pdn place scan cts route route-fixes final flow-ci check-floorplan check-floorplan-bad \
+        check-spares check-spares-bad \
         scan-sim equivalence clock-report timing hold-buffers hold-buffers-bad pictures early signoff model ci handoff FORCE
 .DELETE_ON_ERROR:
 
@@ -65,7 +66,7 @@ $(LAYOUT_DIR)/2_pdn.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/pdn.tcl,LIBRARIES POWER_GRID)
 
 $(LAYOUT_DIR)/3_place.sum: FORCE
-	$(call sums,$(LAYOUT_COMMON) flow/place.tcl flow/lib/ports.tcl flow/lib/clock.tcl,LIBRARIES POWER_GRID PLACEMENT)
+	$(call sums,$(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl flow/lib/ports.tcl flow/lib/clock.tcl flow/lib/scan.tcl,LIBRARIES FLOORPLAN POWER_GRID PLACEMENT SPARES)
 
 $(LAYOUT_DIR)/3b_scan.sum: FORCE
 	$(call sums,$(LAYOUT_COMMON) flow/scan.tcl flow/lib/scan.tcl,LIBRARIES PLACEMENT SCAN)
@@ -227,6 +228,29 @@ check-floorplan-bad: $(LAYOUT_DIR)/4_cts.odb
 	grep -q '^CHECK macro u_sbuf.* FAIL' $(LAYOUT_DIR)/check_floorplan_bad.log
 	grep -q '^CHECK pin sides FAIL.*pcie_rq_tdata\[0\]' $(LAYOUT_DIR)/check_floorplan_bad.log
 
+# The spares are counted again on the final layout, since every repair after
+# the placement could have moved or removed one. The check must fail on a
+# copy of it with one island taken out, on the spare count.
+SPARE_REMOVED ?= 12
+
+check-spares: $(LAYOUT_DIR)/final.def
+	CHECK_DEF=$(LAYOUT_DIR)/final.def $(layout_run) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_spares.log 2>&1 \
+	    || { cat $(LAYOUT_DIR)/check_spares.log; exit 1; }
+	@grep '^CHECK' $(LAYOUT_DIR)/check_spares.log
+
+check-spares-bad: $(LAYOUT_DIR)/final.def
+	awk -v prefix=spare_$(SPARE_REMOVED)_ '/^COMPONENTS / {components = 1} /^END COMPONENTS/ {components = 0} \
+	     FNR == NR {removed += components && $$1 == "-" && index($$2, prefix) == 1; next} \
+	     /^COMPONENTS / {sub(/[0-9]+/, $$2 - removed)} \
+	     components && $$1 == "-" && index($$2, prefix) == 1 {next} \
+	     {gsub("\\( " prefix "[a-z0-9_]+ [A-Za-z0-9]+ \\)", "")} 1' \
+	    $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.def > $(LAYOUT_DIR)/spares_removed.def
+	if CHECK_DEF=$(LAYOUT_DIR)/spares_removed.def $(layout_run) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_spares_bad.log 2>&1; then \
+	  echo "the floorplan check passed the layout without spare island $(SPARE_REMOVED)"; exit 1; \
+	fi
+	grep '^CHECK .*FAIL' $(LAYOUT_DIR)/check_spares_bad.log
+	grep -q '^CHECK spares FAIL.*missing 1 $(SPARE_REMOVED)' $(LAYOUT_DIR)/check_spares_bad.log
+
 # SCAN SHIFT SIMULATION
 # The kit's cell models carry RVT names only, so copies renamed for the LVT
 # and SLVT cells are made in the build folder. The functional clocks are
@@ -306,7 +330,7 @@ GATE_CELLS := $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v $(wildcard $(CELL
 .PHONY: run-pictures own-checks clock-report-bad xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad
 
 own-checks: xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad scan-sim clock-report clock-report-bad check-floorplan \
-            hold-buffers hold-buffers-bad
+            check-spares check-spares-bad hold-buffers hold-buffers-bad
 
 # LVT and SLVT copies of the kit's RVT cell models, as for the scan simulation.
 $(CHECKS_DIR)/cells_%.v:

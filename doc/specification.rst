@@ -512,6 +512,153 @@ Every macro, pin group and region is placed by a script that finds objects by
 query. The placement is judged from the congestion map, the worst paths and
 the layout picture, and changed where those show a better one.
 
+Spare cells
+-----------
+
+Spare cells are placed for metal-only ECOs, so that a late fix changes wires
+and vias but no base layer. They are added by the layout after global
+placement and before scan stitching and the clock tree, so the synthesized
+cell count (72,489 cells at S = 6) does not include them. The layout adds 768
+spare cells: 50 islands on a grid over the standard-cell area and one small
+group for each half of the east edge.
+
+Every island of the grid holds the same mix, and the east groups take the
+east port's own fast cells:
+
+==================  =============  =============  ===========================
+Cell                Grid island    East group     Use
+==================  =============  =============  ===========================
+``INVx2``           2              1 (SLVT)       Inverters
+``BUFx2``           1                             Buffer
+``BUFx12f``                        1 (SLVT)       East port buffer
+``NAND2x1``         2              1 (SLVT)       NAND2
+``NOR2x1``          2                             NOR2
+``NOR2x2``                         1 (SLVT)       NOR2 of the east outputs
+``AOI21x1``         1              1 (SLVT)       AOI
+``OAI21x1``         1                             OAI
+``AO22x1``          1                             Mux or AND-OR
+``XOR2x1``          1                             XOR2
+``TIEHIx1``         1              1              Tie high, for the fix
+``TIELOx1``         1              1              Ties the spare inputs low
+``SDFHx1``          2                             Scan flops
+``SDFHx4``                         2 (SLVT)       Scan flops of the east port
+Cells, area         15, 1.9 um2    9, 1.7 um2
+==================  =============  =============  ===========================
+
+Cells are LVT unless marked. The kit has no mux cell, so ``AO22x1`` takes
+that place.
+
+Grid
+~~~~
+
+The core west of the east strip (158.4 x 236.0 um) is cut into 6 x 8 tiles
+of 26.4 x 29.5 um, the whole number of tiles nearest a 28 um pitch. Every
+tile with at least a quarter of the mean cell count per tile gets one island
+at the free point nearest its middle. The tiles with the most cells then get
+a second island, a quarter of the tile above and below the middle, until
+there are 50. A point is free when the island's box, two rows high and
+with at least 1 um of clearance, lies clear of:
+
+- every macro and its 2 um halo,
+- a strip 12 um wide west of each stream-buffer bank, along its pins, which
+  is the most congested area of global routing,
+- the east strip, which has its own groups.
+
+An island is placed as two rows of cells side by side, and detailed
+placement legalizes it. With the placement of release 2.0, 35 tiles hold
+islands and 15 of them two. The table counts the islands by the unit that
+has the most cells in their tile:
+
+=============  =======  ==================================================
+Unit           Islands  Where
+=============  =======  ==================================================
+``u_sbuf``     17       Slot logic west of the banks, and the channel
+``u_realign``  12       Middle band
+``u_block``    7        Around the table macro
+``u_ingest``   7        West band
+``u_regs``     5        South edge
+``u_wreng``    2        Beside the descriptor macro
+=============  =======  ==================================================
+
+The densest tiles lie in the column west of the stream buffer (x of 80 to
+107 um), where the slot logic of the stream buffer and the write engine
+meet. Four islands stand in the channel between the bank pairs, outside the
+pin strips.
+
+East port
+~~~~~~~~~
+
+An east group stands at the middle of each half of the east edge (y of 60
+and 178 um), one cell a row, in the 2 um gap between the banks' halo and
+the port cells (x of 162.5 um). Its flops are on the east branch. A spare
+flop on the main core tree would arrive up to 73 ps after the east port
+registers and miss the east budget, and the nearest grid island is about
+23 um from the edge.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input and every flop's data input is tied to the island's own
+TIELO (net ``spare_<island>_low``). The TIEHI is left free. The gates, the
+tie cells and the tie net are ``dont_touch``, so that no repair removes or
+resizes them. The flops stay free, because the tree builder refuses a
+``dont_touch`` sink, and repair may resize them.
+
+The spare flops of each domain are in proportion to its registers:
+
+===========  =========  ============  ===========  =========================
+Domain       Registers  Share of 104  Spare flops  Where
+===========  =========  ============  ===========  =========================
+Core         18,147     83.8          84           80 on the main tree, 4 on
+                                                   the east branch
+Detector     3,464      16.0          16           Islands 00, 01, 05, 06,
+                                                   11, 12, 17, 25
+APB          906        4.2           4            Islands 03, 04
+===========  =========  ============  ===========  =========================
+
+The detector and APB flops go to the islands whose tiles hold most of that
+domain's registers, and the core domain takes the rest. Until the clock tree
+stage a spare flop hangs on its domain's root. The tree stage takes the spare
+flops off while the trees are built and then puts each on the nearest
+ungated leaf of its own tree, or of the east branch, so that the trees are
+built as they would be without spares. Given to the tree builder as sinks,
+the 104 flops made the main tree's placement estimate 10 ps faster, the east
+branch then got no delay buffer, and the routed core skew came to 82 ps.
+The scan stage stitches them into the
+chains like any other scan flop, and the chains stay within their length
+balance (1,461 to 1,497 flops). A fix that uses a spare flop therefore keeps
+the chains and the tree as they are.
+
+Names
+~~~~~
+
+A spare cell is named ``spare_<island>_<kind>_<n>``. The grid islands are
+numbered 00 to 49 from the south-west tile, row by row and west to east, and
+the east groups are ``east_south`` and ``east_north``. The kind is the cell's
+function in lower case (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``,
+``oai21``, ``ao22``, ``xor2``, ``tiehi``, ``tielo``, ``sdfh``), and n counts
+from 0 within the island, for example ``spare_07_nand2_1`` and
+``spare_east_north_sdfh_0``.
+
+Utilization
+~~~~~~~~~~~
+
+The spares take 98 um2, 0.25% of the core of 39,745 um2:
+
+=========================  =============  ================
+Cells and macros           With spares    Without spares
+=========================  =============  ================
+Clock tree stage           57.2%          57.0%
+Final layout               58.0%          57.8%
+=========================  =============  ================
+
+The floorplan and scan check counts the spares on the clock tree stage and on
+the final layout, by island and kind against the settings: 52 islands and
+768 cells, each island within 7 um, the grid islands clear of the bank strips
+and the east strip, every input on its island's tie cell, the east groups'
+flops on the east branch, and each domain's spare flops within one of its
+share. A copy of the final layout with one island taken out must fail it.
+
 Budgets
 -------
 

@@ -113,6 +113,30 @@ foreach name [east_port_registers] {
 }
 puts "CTS [llength $east_pins] east port registers taken off the core root, [llength $east_elsewhere] on other clock nets: $east_elsewhere"
 
+# SPARE FLOPS
+# The spare flops are taken off their roots while the trees are built and
+# then hung on the nearest leaf of their own tree, the east groups' on the
+# east branch. Given to the tree builder as sinks, they made the main tree's
+# estimate 10 ps faster, the east branch lost its delay buffer, and the
+# routed core skew came to 82 ps.
+set spare_roots [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![is_scan_flop $inst]} continue
+    set iterm [$inst findITerm CLK]
+    set root [expr {[string match spare_east_* [$inst getName]] ? [$east_net getName] : [[$iterm getNet] getName]}]
+    dict lappend spare_roots $root $inst
+    $iterm disconnect
+}
+
+proc hang_spares {root_name spares} {
+    set leaves [clock_leaf_nets [[ord::get_db_block] findNet $root_name]]
+    foreach inst $spares {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        [$inst findITerm CLK] connect [nearest_leaf $leaves $x $y]
+    }
+    puts "CTS [llength $spares] spare flops hung on the leaves of $root_name"
+}
+
 # TREES
 # The tree builder balances each net it is given on its own, so a clock gate
 # built in the same call sits at a leaf and its branch arrives late by the
@@ -122,6 +146,12 @@ puts "CTS [llength $east_pins] east port registers taken off the core root, [lle
 clock_tree_synthesis -clk_nets $gated_roots -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$gated_tree_options
 
 clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$core_tree_skew
+
+dict for {root spares} $spare_roots {
+    if {$root ne [$east_net getName]} {
+        hang_spares $root $spares
+    }
+}
 
 # MACROS ON THE REGISTER TREES
 # Each macro clock buffer hangs on the register tree of its own domain, some
@@ -166,6 +196,10 @@ set east_head [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_b
 [$east_head findITerm Y] connect $east_net
 place_at $east_head $x $y
 clock_tree_synthesis -clk_nets [list [$east_net getName]] -root_buf $clock_root_buffer -buf_list $clock_buffers -no_tree_balance
+hang_spares [$east_net getName] [dict get $spare_roots [$east_net getName]]
+foreach inst [dict get $spare_roots [$east_net getName]] {
+    lappend east_pins [$inst getName]/CLK
+}
 
 set core_pins {}
 foreach name [tree_sinks $core_root] {

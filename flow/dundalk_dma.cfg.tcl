@@ -48,6 +48,41 @@ set place_density 0.62
 set east_depth 6.0                  ;# port cells stand within this distance of the east edge
 set setup_margin 10
 
+# SPARES
+# Each grid island holds this mix, inputs tied low. The flops stay free for
+# resizing and the scan stitching, the rest is dont_touch.
+set spare_mix {
+    INVx2_ASAP7_75t_L 2
+    BUFx2_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1
+    TIEHIx1_ASAP7_75t_L 1
+    TIELOx1_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 2
+}
+set spare_islands 50
+set spare_pitch 28.0                ;# grid over the core west of the east strip, um
+set spare_min_share 0.25            ;# a tile with fewer cells than this share of the mean gets no island
+set spare_bank_strip 12.0           ;# keep-out west of each stream-buffer bank, along its pins, um
+set spare_clearance 1.0             ;# beyond each keep-out, um
+
+# One group in the east strip for each half of the east edge, with the east
+# port's own fast cells. Its flops go on the east branch.
+set spare_east_mix {
+    INVx2_ASAP7_75t_SL 1
+    BUFx12f_ASAP7_75t_SL 1
+    NAND2x1_ASAP7_75t_SL 1
+    NOR2x2_ASAP7_75t_SL 1
+    AOI21x1_ASAP7_75t_SL 1
+    TIEHIx1_ASAP7_75t_L 1
+    TIELOx1_ASAP7_75t_L 1
+    SDFHx4_ASAP7_75t_SL 2
+}
+
 # SCAN
 set scan_chains 16
 set scan_band 2.16                  ;# eight rows to a serpentine band

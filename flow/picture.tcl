@@ -23,9 +23,21 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+select -name "spare_*" -type Inst -highlight 4
 save_image -area $area -width 1000 $layout_dir/${stage}_layout.png
+gui::clear_highlights -1
+gui::clear_selections
 
 # CONGESTION
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 gui::set_heatmap RUDY ShowLegend 1
 save_image -area $area -width 1000 $layout_dir/${stage}_congestion.png
+
+# SPARES
+# Without wires and fill, so that the highlighted islands stand out.
+gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+select -name "spare_*" -type Inst -highlight 4
+save_image -area $area -width 1000 $layout_dir/${stage}_spares.png

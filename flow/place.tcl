@@ -51,6 +51,11 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# SPARE CELLS
+# The islands come after the tie repair, which would otherwise give every
+# tied spare input a tie cell of its own.
+source flow/spares.tcl
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock.tcl
 
 # The clock tree stage, another stage given in CHECK_STAGE, or a DEF given in
 # CHECK_DEF.
@@ -39,6 +40,7 @@ verdict outline [expr {abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
 # Fill and decap cells placed after routing are not counted.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] in $filler_cells} continue
@@ -48,11 +50,15 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set used [expr {($cell_area + $macro_area) / ($width * $height)}]
 verdict utilization [expr {$used >= $utilization && $used <= $utilization + 0.12}] \
-    [format "%.3f of the core after placement, cells %.0f um2 and macros %.0f um2 (floorplan %.2f, at most %.2f)" \
-        $used $cell_area $macro_area $utilization [expr {$utilization + 0.12}]]
+    [format "%.3f of the core after placement, cells %.0f um2 and macros %.0f um2 (floorplan %.2f, at most %.2f), %.4f without the %.1f um2 of spares" \
+        $used $cell_area $macro_area $utilization [expr {$utilization + 0.12}] \
+        [expr {$used - $spare_area / ($width * $height)}] $spare_area]
 
 # MACROS
 set macro_rules {
@@ -285,6 +291,159 @@ while {[llength $waiting]} {
 }
 verdict "scan enable" [expr {$port_loads == 1 && $enabled == $scan + $gates}] \
     "$enabled of [expr {$scan + $gates}] scan flops and clock gates through $buffers buffers, at most $widest loads a net"
+
+# SPARES
+# Every island of the grid and both east groups, counted by kind against the
+# settings. Kinds, not cells, are counted because repair may resize a spare
+# flop.
+proc spare_kinds {mix} {
+    set kinds [dict create]
+    foreach {cell count} $mix {
+        regexp {^([A-Z]+[0-9]*)x} $cell -> kind
+        dict incr kinds [string tolower $kind] $count
+    }
+    return $kinds
+}
+
+set planned [dict create]
+for {set index 0} {$index < $spare_islands} {incr index} {
+    dict set planned [format %02d $index] [spare_kinds $spare_mix]
+}
+foreach name {east_south east_north} {
+    dict set planned $name [spare_kinds $spare_east_mix]
+}
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(.+)_([a-z]+[0-9]*)_[0-9]+$} [$inst getName] -> island kind]} {
+        dict lappend spares $island $inst
+    }
+}
+set missing {}
+set short {}
+set extra {}
+set planned_cells 0
+dict for {island kinds} $planned {
+    incr planned_cells [tcl::mathop::+ {*}[dict values $kinds]]
+    if {![dict exists $spares $island]} {
+        lappend missing $island
+        continue
+    }
+    set counted [dict create]
+    foreach inst [dict get $spares $island] {
+        regexp {_([a-z]+[0-9]*)_[0-9]+$} [$inst getName] -> kind
+        dict incr counted $kind
+    }
+    foreach kind [lsort -unique [concat [dict keys $kinds] [dict keys $counted]]] {
+        set want [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+        set have [expr {[dict exists $counted $kind] ? [dict get $counted $kind] : 0}]
+        if {$want != $have} {
+            lappend short "$island $kind $have of $want"
+        }
+    }
+}
+foreach island [dict keys $spares] {
+    if {![dict exists $planned $island]} {
+        lappend extra $island
+    }
+}
+set spare_count [tcl::mathop::+ 0 {*}[lmap {island insts} $spares {llength $insts}]]
+verdict spares [expr {![llength $missing] && ![llength $short] && ![llength $extra]}] \
+    "[expr {[dict size $planned] - [llength $missing]}] of [dict size $planned] islands, $spare_count of $planned_cells cells,\
+ islands missing [llength $missing] [lrange $missing 0 4], kinds off [llength $short] [lrange $short 0 4], unplanned [llength $extra] [lrange $extra 0 4]"
+
+# Each island stays together, the grid's clear of the bank pin strips and the
+# east strip, and each east group in the east strip and its own half.
+set east_edge [expr {[$core xMax] - round($east_strip * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    set box [$inst getBBox]
+    lappend strips [list [expr {[$box xMin] - round(($macro_halo + $spare_bank_strip) * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
+}
+set astray {}
+dict for {island insts} $spares {
+    set boxes [lmap inst $insts {$inst getBBox}]
+    set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set spread [um [expr {max($right - $left, $top - $bottom)}]]
+    if {$spread > $spare_pitch / 4} {
+        lappend astray [format "%s over %.1f um" $island $spread]
+        continue
+    }
+    if {[string match east_* $island]} {
+        set upper [expr {$bottom > $middle_y}]
+        if {$left < $east_edge || $upper != ($island eq "east_north")} {
+            lappend astray "$island off its strip or half"
+        }
+        continue
+    }
+    if {$right > $east_edge} {
+        lappend astray "$island in the east strip"
+    }
+    foreach strip $strips {
+        lassign $strip strip_left strip_bottom strip_right strip_top
+        if {$right > $strip_left && $left < $strip_right && $top > $strip_bottom && $bottom < $strip_top} {
+            lappend astray "$island in a bank pin strip"
+        }
+    }
+}
+verdict "spare places" [expr {![llength $astray]}] "[llength $astray] islands scattered or out of place [lrange $astray 0 4]"
+
+# Spare gates and flops take their inputs from a tie cell of their own island.
+set untied {}
+dict for {island insts} $spares {
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[is_scan_flop $inst] && $pin ne "D"} continue
+            set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [driver_inst [$iterm getNet]]}]
+            if {$driver eq "NULL" || ![string match spare_${island}_tie* [$driver getName]]} {
+                lappend untied [$inst getName]/$pin
+            }
+        }
+    }
+}
+verdict "spare ties" [expr {![llength $untied]}] "[llength $untied] spare inputs not on their island's tie cell [lrange $untied 0 4]"
+
+# Spare flops on their domain's tree in proportion to its registers, and the
+# east groups' on the east branch.
+set registers [dict create]
+set spare_flops [dict create]
+set off_tree {}
+set east_net [$block findNet core_east_clk]
+set east_sinks [expr {$east_net eq "NULL" ? {} : [tree_sinks $east_net]}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]]} continue
+    set tree [clock_tree_of $inst]
+    if {![string match spare_* [$inst getName]]} {
+        dict incr registers $tree
+        continue
+    }
+    if {$tree eq "" || ([string match spare_east_* [$inst getName]] && "[$inst getName]/CLK" ni $east_sinks)} {
+        lappend off_tree [$inst getName]
+    }
+    dict incr spare_flops $tree
+}
+set total_registers [tcl::mathop::+ {*}[dict values $registers]]
+set total_spares [tcl::mathop::+ 0 {*}[dict values $spare_flops]]
+set shares {}
+set uneven 0
+foreach tree {u_core_clk u_det_clk u_apb_clk} {
+    set have [expr {[dict exists $spare_flops $tree] ? [dict get $spare_flops $tree] : 0}]
+    set share [expr {double($total_spares) * [dict get $registers $tree] / $total_registers}]
+    if {abs($have - $share) > 1.0} {
+        incr uneven
+    }
+    lappend shares [format "%s %d (%.1f)" $tree $have $share]
+}
+verdict "spare flops" [expr {$total_spares > 0 && !$uneven && ![llength $off_tree]}] \
+    "[join $shares {, }] against the registers' shares, [llength $off_tree] off their tree or branch [lrange $off_tree 0 2]"
 
 # THRESHOLD VOLTAGES
 set logic 0
