@@ -310,9 +310,10 @@ Review of the idle flush
 Release 1.2 adds the idle flush as an ECO on release 1.1's routed database.
 Cases 29 to 33 came from the review of the change's plan. A second review
 worked cases 34 to 36 through the new sections of the notes and the
-specification, partly in simulation on a patched copy of the RTL. Case 34 is
-fixed on one of its two routes only, and the other route stays an open item
-of the integration notes. Case 36 is documented and not changed.
+specification, partly in simulation on a patched copy of the RTL. Release
+1.2 fixed case 34 on one of its two routes only, and release 2.0 closes the
+other at its cause (Review of release 2.0). Case 36 is documented and not
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -398,23 +399,21 @@ of the integration notes. Case 36 is documented and not changed.
        drained, but it took a sequence number, so the first block after the
        re-arm carried sequence 1.
      - Serious
-     - The first route is fixed. The front brings out its re-arm pending
-       bits (``rearm_wait``), and the timer raises no request while the
-       stream's re-arm waits. The second route is open in release 1.2. Its
-       fix lies in release 1.1's error handling, either dropping an armed
-       close at the re-arm or holding ``STATUS.ERROR`` until the front has
-       discarded the block, and either changes the next-state logic of
-       several hundred registers, beyond an ECO of at most 1,000 cells.
-       Release 1.1 has the same with ``FLUSH``. Software waits for the end
-       of the open fragment, or applies ``det_rst_n``, before
-       ``CLEAR_ERROR`` (the interface note, Error state). The wait keeps
-       the block from being published, but the block still takes a
-       sequence number.
-     - The block-closing run: a failed read with a fragment of the stream
-       paused across ``CLEAR_ERROR`` and ``ENABLE``, and no post for three
-       ticks while the re-arm waits. A copy of the RTL without the re-arm
-       condition fails it. The second route by this case only, listed in the
-       integration notes' open items
+     - Release 1.2 fixed the first route. Its timer raises no request while
+       the stream's re-arm waits. The second route was too large for an ECO
+       of at most 1,000 cells, so release 1.2 needs a software wait before
+       ``CLEAR_ERROR``, and the block still takes a sequence number.
+       Release 2.0 closes the second route at its cause. The write engine
+       ends a re-arm only once the front's discard has reached the stream
+       buffer, so ``STATUS.ERROR`` holds until the lost block is gone, and a
+       block's number follows the stream's last posted block (cases 37 and
+       38). The software wait is gone.
+     - The first route by ``closing``, with a failed read, a fragment paused
+       across ``CLEAR_ERROR`` and ``ENABLE`` and no post for three ticks
+       while the re-arm waits, which fails on a copy of release 1.2's RTL
+       without the re-arm condition. The second route by the lost-block
+       cases of ``errors`` (Testbench, Blocks lost to an error), each of
+       which fails on release 1.2's RTL
    * - 35
      - The rate-change flush overtook fragments in the ingest FIFO, since
        injected items go ahead of FIFO beats. With the east port held, a
@@ -441,3 +440,147 @@ of the integration notes. Case 36 is documented and not changed.
        flush now says so, and Accesses that meet has a row for a stall
        longer than the window.
      - The interface note (Idle flush, Accesses that meet)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is a new base layout with release 1.2's idle flush in the RTL,
+case 34 fixed at its cause and spare cells for metal-only ECOs. One reviewer
+worked the plan's cases, 37 to 39. A second worked concrete cases through the
+changed RTL, five of them in simulation, and found no serious case. Cases 40
+to 45 are that review's, and none of them needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - Drained blocks still took sequence numbers. Stream 1, enabled at
+       start-up, queues blocks 0 and 1 behind its first descriptor read and
+       holds block 2 open. The read fails and nothing is published, yet the
+       front's number only counts up, so the first block after the re-arm
+       carries 2. A close that fires in error takes one too, and restarting
+       at 0 would be wrong for a stream that had published blocks.
+     - Serious
+     - A block's number is one more than that of the stream's last block
+       whose pointer post was sent, or 0. The write engine counts the posts
+       of each stream, and the re-arm loads that count into the front, as
+       it loads the write position from ``WR_PTR``.
+     - The lost-block cases of ``errors`` (Testbench, Blocks lost to an
+       error), among them the failed first read behind queued blocks, and
+       the corrected reference model
+   * - 38
+     - Without the software wait, the next fragment published the lost
+       block. In case 34's setting software writes ``ENABLE`` 0,
+       ``CLEAR_ERROR`` and ``ENABLE`` 1 at once. The engine ends its re-arm
+       because no slot of the stream is buffered, the next fragment's new
+       event closes the lost block, and the engine, out of error, posts
+       ``WR_PTR`` over a drained window. The rest of the paused fragment is
+       written past ``WR_PTR``.
+     - Serious
+     - The write engine ends a re-arm only once the front's discard has
+       reached the stream buffer, so ``STATUS.ERROR`` holds until the lost
+       block is gone. Meanwhile the stream's fragments are dropped and
+       counted in ``DROP_COUNT``, and none opens a block.
+     - The lost-block cases of ``errors`` (Testbench, Blocks lost to an
+       error), among them the next fragment right behind the paused one,
+       each of which fails on release 1.2's RTL
+   * - 39
+     - No spare cell could serve the east port. The islands skip the east
+       band, so the nearest was about 47 um from the edge, and a spare flop
+       on the main tree arrives up to 72.9 ps after the east branch's
+       earliest register, against a least east register margin of +19.1 ps
+       (+13.2 ps on ``pcie_cpl_tready``).
+     - Minor
+     - A small spare group in the east band for each half of the edge, with
+       its flops on the east branch.
+     - The specification's spare table (Spare cells), and the floorplan
+       check's spare count (``check-spares``, which fails with an island
+       removed)
+   * - 40
+     - ``STATUS.ERROR`` reads 1 on a stream that was never in error. A
+       disabled, healthy stream with a paused fragment reads ``STATUS`` 0x9
+       (error 1, cause 0) after ``CLEAR_ERROR`` until the fragment ends, and
+       only ``det_rst_n`` clears it if the aggregator never ends it. The
+       interface note's Error state and its row for ``CLEAR_ERROR`` with
+       ``ENABLE`` did not say so.
+     - Minor
+     - The interface note states that every ``CLEAR_ERROR`` holds
+       ``STATUS.ERROR`` at 1, with cause 0 on a stream not in error, until
+       the open fragment ends, and the row points to Error state.
+     - Not covered by a test. A case in ``errors`` that writes
+       ``CLEAR_ERROR`` to a disabled stream with a paused fragment and reads
+       error 1 and cause 0, then 0 after the fragment ends, would cover it.
+   * - 41
+     - A second ``CLEAR_ERROR`` while the first discard is still in the
+       pipeline (another stream's 4 KB length-error fill holds the emitter
+       for about 126 cycles) queues a second re-arm item. The first discard
+       then arrives, so the re-arm can end before the second discard. That
+       is harmless, but the specification's row read as the second item's
+       own discard.
+     - Minor
+     - The specification's row (Errors and re-arm, Orders of events) says
+       that the re-arm ends at the first discard that reaches the stream
+       buffer after the last ``CLEAR_ERROR``, and why that is harmless.
+     - Not covered by a test. An assertion that no beat of the stream
+       reaches the stream buffer between a re-arm's end and a pending
+       item's discard would cover it.
+   * - 42
+     - "No beat of the lost fragment is written" was stronger than the
+       design. In case 34's layout the paused fragment's first beat
+       completes a window, and that slot is sent before the error. A go on
+       ready in the sender also wins over the error check, so a write that
+       has not started can still start in the first cycle in which
+       ``STATUS.ERROR`` reads 1.
+     - Minor
+     - The specification and the interface note state that no beat that
+       reaches the block builder after the error entry is written, and that
+       a write whose first beat leaves by the cycle after the error entry
+       still completes, past ``WR_PTR`` and never published. No RTL change,
+       since an error check before the go would sit on the east request
+       path, the block's tightest.
+     - The lost-block cases of ``errors`` (Testbench, Blocks lost to an
+       error), in which no data write of the stream may come from the error
+       until the first fragment after the re-arm
+   * - 43
+     - Sequence numbers wrap after 65,536 posts. The engine's count and the
+       front's copy are both 16 bits and wrap together, so they agree, but
+       "or 0 if no post has been sent since ``pcie_rst_n``" holds only
+       modulo 2^16.
+     - Minor
+     - The interface note (Error state) states modulo 2^16 once.
+     - Not covered by a test. An assertion that, for a stream not in error,
+       the front's open-block number equals the engine's count plus the
+       closed blocks not yet posted, modulo 2^16, would cover it.
+   * - 44
+     - A rate change while a re-arm waits. With ``ENABLE`` written right
+       after ``CLEAR_ERROR``, step 1 of the rate-change procedure ends the
+       lost fragment, the re-arm ends and the engine sends up to four
+       descriptor reads at once. A ``CLEAR_ERROR`` or ``ENABLE`` written
+       later in the procedure does the same during the hand-over. Release
+       1.2 has the same exposure, which the dropped wait makes more likely.
+     - Minor
+     - The interface note (Resets and rate changes) asks every stream
+       re-armed before step 2 to read ``STATUS.ERROR`` 0 first, and allows
+       no ``ENABLE`` or ``CLEAR_ERROR`` between step 1 and ``RATE.READY``.
+     - Not covered by a test. A case in ``switch`` that writes
+       ``CLEAR_ERROR`` with ``ENABLE`` on a stream with a paused fragment
+       before the procedure, and checks that no request beat appears after
+       step 2, would cover it.
+   * - 45
+     - The reference model missed two re-arm outcomes. It numbered blocks
+       the old way, and it did not count a lost fragment that ``det_rst_n``
+       cuts short (``LENERR_COUNT`` reads 1 against the model's 0). A model
+       that re-arms when it polls ``STATUS.ERROR`` also drops a fragment
+       taken after the re-arm has ended.
+     - Minor
+     - The model loads the number from the last post, counts the cut
+       fragment and re-arms at the re-arm's end.
+     - The lost-block cases of ``errors`` (Testbench, Blocks lost to an
+       error). The ``det_rst_n`` case checks ``LENERR_COUNT`` against the
+       model, and every case reads the model's drop count

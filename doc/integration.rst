@@ -147,8 +147,11 @@ must fall on the old clock before the new leg's chain can rise on the new
 clock. The rate is changed as the interface note (Resets and rate changes)
 gives it:
 
-#. Stop the detector traffic at fragment ends.
-#. Let the request stream go idle. The ingest FIFO is then empty.
+#. Stop the detector traffic at fragment ends. From here until step 6 ends,
+   write no ``ENABLE`` and no ``CLEAR_ERROR``.
+#. Wait until every stream that software has re-armed has read
+   ``STATUS.ERROR`` 0 since its last ``CLEAR_ERROR``. Then let the request
+   stream go idle. The ingest FIFO is then empty.
 #. Write ``FLUSH`` to every stream whose ``STATUS[0]`` reads 0 and
    ``STATUS[3]`` reads 1. Wait until ``STATUS[3]`` reads 0 and the pointer
    post has arrived for each of them.
@@ -163,10 +166,16 @@ error, the idle timer cannot start a flush, whose beats would otherwise leave
 during the hand-over or the retraining, when the east port registers get no
 clock edge. The ``FLUSH`` writes must wait for the end of step 2, because a
 flush goes ahead of the fragments still in the FIFO and the next of them
-would open a new block, so ``STATUS[3]`` would stay 1. A stream in error is left out, because its timer is off while
-it is in error and while its re-arm waits, and its block would close with no
-pointer post. Step 3 does no harm on release 1.1 either, once the FIFO is
-empty.
+would open a new block, so ``STATUS[3]`` would stay 1. A stream in error is
+left out, because its timer is off while it is in error and while its re-arm
+waits, and its block would close with no pointer post. Step 3 does no harm
+on release 1.1 either, once the FIFO is empty.
+
+The wait in step 2 and the rule on ``ENABLE`` and ``CLEAR_ERROR`` were added
+for release 2.0 and apply to the earlier releases too. A re-arm that waits
+for a paused fragment ends when step 1 ends that fragment, and an enabled
+stream then sends up to four descriptor reads at once. Those reads must leave
+before the request stream is judged idle, and never during the hand-over.
 
 The interface note names no retraining step. Whatever the top does to the
 links for the new rate must be done with traffic stopped and both clocks of
@@ -294,12 +303,10 @@ latch at (48.98, 15.39) um. The kit's scan flops have a QN output only, so
 each link inverts, and the pattern tool must take the inversion from the
 netlist.
 
-Release 1.2 splices its 70 new scan flops into these chains, each on its own
-clock leaf. The 62 core flops join core chains, and the 8 flops of
-``IDLE_FLUSH`` join the APB stretch of chain 5. The chains keep their
-length balance, and their lengths are in record r10 (idle flush ECO). The
-top's scan patterns must be generated from the netlist of the release it
-uses, since the chains of the two releases differ.
+In release 2.0 the chains are stitched again with the idle-flush flops and
+the spare flops (the specification, Spare cells), and their lengths come with
+its run record. The top's scan patterns must be generated from the netlist
+of the release it uses, since the chains of the releases differ.
 
 In SHIFT the top holds ``scan_mode`` and ``scan_en`` at 1 and drives
 ``scan_clk``. ``scan_mode`` closes the functional legs and opens the scan leg
@@ -364,7 +371,7 @@ The worst drops sit at the ingest register files on the west side.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1's routed block into
+``make handoff`` writes the views of the routed block into
 ``build/handoff``, with checks of the supply netlist, the SDC, the LEF and the
 Liberty views. The Liberty views are also checked by the east port arcs: in
 the slow views no east output's clock-to-output from its core clock pin
@@ -416,47 +423,56 @@ the kit's sequential Liberty whose falling clock-gate arc has no condition on
 ``SE``, as sign-off does, because ``scan_en`` holds the ``SE`` pin of all clock
 gates at 1 and the gated registers are otherwise left untimed.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the same block. Release 1.2's idle flush
+is now part of the RTL, the error handling is fixed at its cause, spare cells
+are placed for metal-only ECOs, and the flow builds and closes the layout
+again from scratch. For the top this means:
+
+- Error handling. After ``CLEAR_ERROR``, ``STATUS.ERROR`` stays 1 until the
+  block lost in the error has been discarded, at the end of the stream's
+  open fragment if one is open. Meanwhile the stream's fragments are dropped and
+  counted in ``DROP_COUNT``. A block's sequence number is one more than that
+  of the stream's last posted block, so lost and drained blocks take none
+  (the interface note, Error state).
+- Software writes ``ENABLE`` right after ``CLEAR_ERROR`` and no longer waits
+  for the fragment's end or applies ``det_rst_n`` first. It must allow for
+  ``STATUS.ERROR`` reading 1 after any ``CLEAR_ERROR`` while a fragment of
+  the stream is open, also on a stream that was not in error, and it follows
+  the rate-change steps above.
+- Spares. The layout holds islands of spare gates and scan flops (the
+  specification, Spare cells). A metal-only ECO maps its fix onto them and
+  changes only wires and vias. The spare flops are already in the scan chains
+  and on the clock trees, so such an ECO keeps the chains, the trees, the
+  pins and every base layer. It still needs new hand-off views and its own
+  sign-off against the frozen layout.
+- The ports, pins, pin order and outline equal release 1.2's, so the pin
+  tables above hold and the LEF's pins equal release 1.2's. ``make handoff``
+  compares the LEF's pin blocks with release 1.2's.
+- Every hand-off view is rebuilt from the new layout. The sections above
+  carry release 2.0's figures once its run record is written, and until then
+  they name the record that each figure comes from. Views of different
+  releases must not be mixed in one top.
+
 Release 1.2
 -----------
 
-Release 1.2 adds the idle flush (the interface note, Idle flush) as an ECO on
-release 1.1's routed database. The new cells take free sites, no base cell
-moves, and the clock tree is release 1.1's apart from its new sinks (the
-specification, Idle flush, ECO). For the top this means:
-
-- The ports, pins and outline are those of release 1.1. The pin tables above
-  hold for both releases, and the LEF's pins equal release 1.1's.
-- The top's software adds the flush step before each ``RATE`` write
-  (Clocks). Before ``CLEAR_ERROR`` it waits until the aggregator has ended
-  the stream's open fragment, or applies ``det_rst_n`` (the interface note,
-  Error state). With ``IDLE_FLUSH`` at its reset value 0, release 1.2
-  behaves at the ports as release 1.1, except that a write to 0x028 while a
-  stream is enabled is refused with ``apb_pslverr``.
-- The hand-off views of release 1.2 (GDS, both netlists, SPEF, the SDC of
-  each mode, LEF, the Liberty view of each mode and corner) are rebuilt from
-  the ECO's layout. Their figures are in record r10, and the figures in the
-  sections above are release 1.1's.
-- Release 1.1's views stay valid for a top that keeps release 1.1. The two
-  releases' views must not be mixed in one top.
+Release 1.2 (commit ``9f54626``) added the idle flush as a functional ECO on
+release 1.1's routed database, with release 1.1's ports, pins and outline
+and no base cell moved. Its views were rebuilt from the ECO's layout, and
+their figures are in record r10. On release 1.2 the top's software waits for
+the end of a stream's open fragment, or applies ``det_rst_n``, before
+``CLEAR_ERROR`` (the interface note, Error state).
 
 Open items
 ----------
 
-- Release 1.0 is commit ``8d73367``; its release run passed (record r08).
-  Release 1.1 is the commit that holds record r09's figures; see the README
-  for its release run. Release 1.2 is recorded in record r10.
-- A close armed before a stream's error, by the idle timer or by ``FLUSH``,
-  outlives the error if ``CLEAR_ERROR`` comes before the stream's paused
-  fragment ends (the design review, case 34). The lost block is then
-  published over stale ring bytes if its data ends on a 256-byte window
-  boundary, and otherwise takes a block sequence number. Release 1.1 has the
-  same with ``FLUSH``. The fix lies in release 1.1's error handling and is
-  too large for the ECO, so the top's software waits for the fragment's end
-  before ``CLEAR_ERROR`` (the interface note, Error state). The wait keeps
-  the block from being published, but the block still takes a sequence
-  number.
+- Release 1.0 is commit ``8d73367`` (record r08), release 1.1 is
+  ``110ad5d`` (record r09) and release 1.2 is ``9f54626`` (record r10).
+  Release 2.0's RTL is frozen at ``0e5cd08``, and its layout and release run
+  are not yet recorded.
 - The two SPEF views carry the same extraction, and the SDC views name a
   reference register for the west, south and SHIFT budgets instead of a
   value.
-- 4,412 hold buffers stand in the layout (record r09), 1,327 of them on the
-  east inputs.

@@ -8,8 +8,9 @@ The block's internals are in the specification.
 ``NUM_STREAMS`` (S below) is the number of stream contexts. It is a parameter
 of the RTL with a legal range of 6 to 12, and the delivered block has S = 6.
 
-The note describes release 1.2. Release 1.1 is the same except that it lacks
-the idle flush (Idle flush), as the sections below state where it matters.
+The note describes release 2.0. Release 1.2 has the same ports and registers
+and differs only in its error handling (Error state). Release 1.1 also lacks
+the idle flush (Idle flush). The sections below say where a release differs.
 
 Ports
 -----
@@ -258,7 +259,7 @@ to it, its entry gets the length-error bit, ``LENERR_COUNT`` counts it and
 same way.
 
 A block is also closed by ``CTRL.FLUSH``, at the end of the stream's open
-fragment if one is open, and in release 1.2 by the idle timer below.
+fragment if one is open, and by the idle timer below.
 Flushing a stream with no open block does nothing.
 
 Idle flush
@@ -281,10 +282,8 @@ A tick raises the stream's request when the count as it stood before the tick
 is N or more, and
 
 - N is not 0,
-- the stream is enabled and not in error,
-- no re-arm of the stream is waiting, which it does from ``CLEAR_ERROR``
-  until the block lost in the error is discarded at the end of the open
-  fragment (Error state),
+- the stream is enabled and ``STATUS.ERROR`` reads 0, so no re-arm of the
+  stream is waiting (Error state),
 - its block is open (``STATUS[3]`` reads 1),
 - no beat of the stream is taken in that cycle,
 - the stream's requested bit is clear.
@@ -344,7 +343,7 @@ Offset   Name          Type   Fields
 0x028    IDLE_FLUSH    RW     [7:0] N, idle time in ticks of 256 core cycles, reset
                               value 0; 0 turns the idle flush off. Bits 31:8 read
                               0. Written only while every stream is disabled.
-                              Release 1.2 only
+                              Not in release 1.1
 =======  ============  =====  ======================================================
 
 Stream registers, at 0x100 + 0x40 x s:
@@ -402,8 +401,10 @@ a read sent before the stream was disabled or      ``ERR_STATUS.CPL``
 re-armed
 Write to a read-only register                      No effect, no ``apb_pslverr``
 Write of CTRL with CLEAR_ERROR and ENABLE both 1   Refused with ``apb_pslverr`` when ENABLE
-                                                   was 1 before; otherwise the error is
-                                                   cleared and the stream enabled
+                                                   was 1 before. Otherwise the stream is
+                                                   enabled and re-armed, and
+                                                   ``STATUS.ERROR`` reads 1 until the re-arm
+                                                   ends (Error state)
 Write of ENABLE 0 with a block open                The block stays open until FLUSH or a
                                                    closing rule. The idle timer does not
                                                    close it while the stream is disabled
@@ -438,43 +439,51 @@ Error state
 
 A descriptor read that completes with a non-zero status, or has no completion
 within the time-out, puts the stream in error (``STATUS.ERROR`` and its
-cause, ``ERR_STATUS[s]``). In error, the stream's buffered data is discarded
-and not written, its fragments are dropped and counted, and ``WR_PTR`` stays
-where it was. Software clears ``ENABLE``, writes ``CLEAR_ERROR`` and sets
-``ENABLE`` again. The stream then restarts at ``WR_PTR`` with a fresh
-descriptor window, and the block that was open when the error came is lost.
-A read that is never answered keeps its tag until ``pcie_rst_n``. Each stream
-has four tags, so a stream that has lost all four fetches no descriptor until
-the next ``pcie_rst_n``.
+cause, ``ERR_STATUS[s]``). In error, the stream's buffered data is discarded,
+its fragments are dropped and counted, and ``WR_PTR`` stays where the last
+post left it. A read that is never answered keeps its tag until
+``pcie_rst_n``. Each stream has four tags, so a stream that has lost all four
+fetches no descriptor until the next ``pcie_rst_n``.
 
-``STATUS.ERROR`` stays 1 after ``CLEAR_ERROR`` until the block that the error
-lost has been discarded. If a fragment of the stream is open, that happens at
-its end (its last beat, or ``det_rst_n``), and otherwise within a few core
-cycles. Until then the stream behaves as in error, whatever the order of
-``CLEAR_ERROR``, ``ENABLE``, ``FLUSH``, the idle timer, ``det_rst_n``, the end
-of the open fragment and the stream's next fragment:
+No beat that reaches the block builder after the error entry is written into
+the ring. A data write or pointer post of the stream whose first beat leaves
+by the cycle after the error entry still completes. The write lies past
+``WR_PTR`` and is never published, like the slots sent before the error, and
+the post publishes its own block, which was closed before the error. No
+other data write or post of the stream is sent until the re-arm has ended.
+
+Software re-arms the stream by clearing ``ENABLE``, writing ``CLEAR_ERROR``
+and setting ``ENABLE`` again, and it can write ``ENABLE`` right after
+``CLEAR_ERROR`` with no wait. Every ``CLEAR_ERROR`` starts a re-arm, also on
+a stream that is not in error. From the write until the re-arm ends,
+``STATUS.ERROR`` reads 1, with the error's cause, or with cause 0 on a stream
+that was not in error. The re-arm ends once the stream's open block has been
+discarded. If a fragment of the stream is open, that happens at its end (its
+last beat, or ``det_rst_n``), and otherwise within a few core cycles. A
+fragment that the aggregator never ends therefore holds ``STATUS.ERROR`` at 1
+until ``det_rst_n``. Until the re-arm ends the stream behaves as in error,
+whatever the order of ``CLEAR_ERROR``, ``ENABLE``, ``FLUSH``, the idle timer,
+``det_rst_n``, the end of the open fragment and the stream's next fragment:
 
 - each fragment whose first beat arrives is dropped whole and counted in
   ``DROP_COUNT``, and it opens no block,
-- the rest of the open fragment is discarded and not written into the ring
-  (a write whose first beat had left when the error came is completed, past
-  ``WR_PTR``),
+- the rest of the open fragment is discarded and not written into the ring,
 - a close armed before the error, by ``FLUSH`` or by the idle timer, and a
   ``FLUSH`` written meanwhile close the lost block without publishing it.
 
-No data of the lost block is published, and no pointer post covers it. Software
-can write ``ENABLE`` right after ``CLEAR_ERROR`` and needs no wait. The first
-fragment taken after ``STATUS.ERROR`` has fallen starts at ``WR_PTR``.
+No data of the lost block is published, and no pointer post covers it. The
+first fragment taken after ``STATUS.ERROR`` has fallen starts at ``WR_PTR``,
+and the stream fetches a fresh descriptor window from there.
 
 A block's sequence number (trailer bytes 11:10) is one more than that of the
 stream's last block whose pointer post was sent, or 0 if no post has been sent
-since ``pcie_rst_n``. Blocks lost or drained in an error therefore take no
-number, and the numbers that the host sees have no gap.
+since ``pcie_rst_n``, modulo 2^16. Blocks lost or drained in an error
+therefore take no number, and the numbers that the host sees have no gap.
 
 Releases 1.0 to 1.2 need a software wait. Before ``CLEAR_ERROR``, software
 waits until the aggregator has ended the stream's open fragment, or applies
-``det_rst_n``, and the blocks closed or drained in an error still take
-sequence numbers there.
+``det_rst_n``. On those releases blocks closed or drained in an error still
+take sequence numbers.
 
 ``EVT_STATUS`` and ``ERR_STATUS`` bits are set at most 8 APB cycles after the
 event (the pointer post, the drop, the length error or the error entry).
@@ -508,7 +517,7 @@ apb_rst_n      Resets the APB interface and the interrupt state only. The
                bits.
 =============  ==============================================================
 
-The parts on ``IDLE_FLUSH`` and the idle timer apply to release 1.2 only.
+The parts on ``IDLE_FLUSH`` and the idle timer do not apply to release 1.1.
 
 A port accepts no transfer while the logic behind it is in reset. After a
 reset ends, the first access (a detector beat, an APB access or a
@@ -525,11 +534,20 @@ on its own, so it must not start during a rate change. Before it writes
 ``RATE``, software therefore:
 
 #. stops the detector traffic at fragment ends,
-#. lets the request stream go idle, after which the ingest FIFO is empty,
+#. waits until every stream that it has re-armed has read ``STATUS.ERROR``
+   0 since its last ``CLEAR_ERROR``, then lets the request stream go idle,
+   after which the ingest FIFO is empty,
 #. writes ``FLUSH`` to every stream whose ``STATUS[0]`` reads 0 and
    ``STATUS[3]`` reads 1,
 #. waits until ``STATUS[3]`` reads 0 and the pointer post has arrived for
    each of those streams.
+
+From step 1 until ``RATE.READY`` reads 1, software writes no ``ENABLE`` and
+no ``CLEAR_ERROR``. A re-arm that waits for a paused fragment ends when step 1
+ends that fragment, and a re-armed stream that is enabled then sends up to
+four descriptor reads at once. The wait in step 2 keeps those reads ahead of
+the idle request stream, and a later ``ENABLE`` or ``CLEAR_ERROR`` would send
+them during the hand-over.
 
 A flush goes ahead of the beats in the FIFO, so it closes the block of the
 fragment that the block builder is taking, and a fragment left in the FIFO

@@ -215,9 +215,9 @@ takes them in order:
   block's last write, and PCIe's ordering of posted writes makes the host see
   the data before the pointer.
 - A read and a post take one request beat each.
-- A write or read of a stream that went into error before its first beat is
-  dropped (the slot is drained, the tag is freed). A write that has started
-  finishes.
+- A write or read of a stream in error that the sender has not started by
+  the cycle after the error entry is dropped (the slot is drained, the tag is
+  freed). A write that has started finishes (Errors and re-arm).
 
 Request timing. ``pcie_rq_tready`` is registered at the port in cycle 0. In
 cycle 1 the sender goes ahead and reads the stream buffer and, for a header,
@@ -1039,46 +1039,11 @@ the procedure (Resets and rate changes).
 ECO
 ~~~
 
-Release 1.2 is a functional ECO on release 1.1's routed database. The RTL
-and testbench changes are patches in ``eco/`` that are applied to copies, so
-release 1.1's RTL, testbench, constraints and flow stay as they are. The
-steps are these:
-
-#. The patched RTL is synthesized with the base constraints.
-#. The fan-in cones of the changed and new registers are copied from that
-   netlist into release 1.1's routed database, and the gates left without a
-   load are removed.
-#. The new cells are placed in free sites, with every base cell locked.
-#. Only the nets that the edit touched are routed again.
-#. Fill, extraction and the GDS follow as in the base flow.
-
-The 70 new flops are scan flops. The prescaler (8 bits), the 6 x 8 count
-bits and the 6 requested bits are on the core tree, and the 8 bits of
-``IDLE_FLUSH`` on the APB tree. Each flop is spliced into a scan chain on its own clock leaf, the
-``IDLE_FLUSH`` bits into a stretch of a chain on the APB tree, and takes its
-scan enable from the existing scan enable tree. The chains stay within
-their length balance. Setup and hold are repaired with new cells, and a base
-cell may at most be resized in place.
-
-The ECO has its own sign-off configuration with the same locked limits. It
-adds a frozen-layout comparison against release 1.1, in which the pins, the
-pin order, the outline, the placement and the clock tree must match, with the
-added and removed cells and the new clock sinks excepted. Its own targets
-are these:
-
-=======================  ====================
-Target                   Limit
-=======================  ====================
-Cells added              at most 1,000
-Base cells moved         none
-Ports, pins, outline     those of release 1.1
-=======================  ====================
-
-Since the ports, pins and outline do not change, the LEF's pins equal
-release 1.1's. Every hand-off view (GDS, netlists, SPEF, the SDC of each
-mode, LEF, the Liberty view of each mode and corner) is rebuilt from the
-ECO's layout. The figures of release 1.2 are in record r10 (idle flush ECO),
-and its checks are listed under Verification.
+Release 1.2 was a functional ECO on release 1.1's routed database, with its
+RTL and testbench changes as patches in ``eco/``, and its figures are in
+record r10 (idle flush ECO). Release 2.0 carries the idle flush in the RTL and
+builds its layout from scratch. The ECO scripts stay in ``eco/`` for the next
+ECO, which we expect to be metal-only on the spare cells (Spare cells).
 
 Errors and re-arm
 -----------------
@@ -1086,9 +1051,16 @@ Errors and re-arm
 A stream goes into error when one of its descriptor reads fails or times out
 (Write engine). The block that is open at that moment is lost. None of its
 data is published and no pointer post covers it, and the closed blocks whose
-slots are still in the stream buffer are drained with it. A re-arm brings the
-stream back at the published ``WR_PTR``. The same re-arm also runs for a
+slots are still in the stream buffer are drained with it. A re-arm brings
+the stream back at the published ``WR_PTR``. The same re-arm also runs for a
 ``CLEAR_ERROR`` to a stream that is disabled but not in error.
+
+No beat that reaches the block builder after the error entry is written. A
+write that the sender has started by the cycle after the error entry still
+completes, because a go on ready wins over the error check in the sender.
+Its beats, like those of the slots sent before the error, lie past
+``WR_PTR`` and are never published. Checking the error first would put it on
+the east request path, the block's tightest.
 
 Re-arm
 ~~~~~~
@@ -1179,8 +1151,13 @@ Idle tick                                        No request, since the stream is
 ``det_rst_n``                                    The open fragment ends as a length error. Its
                                                  fill beats and an armed close are drained,
                                                  and a waiting discard follows
-A second ``CLEAR_ERROR`` before the re-arm ends  The re-arm waits for a discard that follows
-                                                 the second write
+A second ``CLEAR_ERROR`` before the re-arm ends  The re-arm ends at the first discard that
+                                                 reaches the stream buffer after the last
+                                                 ``CLEAR_ERROR``, which may be the first
+                                                 write's. That is harmless, because the
+                                                 pending re-arm item goes ahead of every
+                                                 FIFO beat of the stream and loads the same
+                                                 ``WR_PTR`` and number again
 ===============================================  ==============================================
 
 Releases 1.x
@@ -1369,26 +1346,28 @@ rest:
   network at each corner and mode. A copy of the tree stage with one leaf
   delayed, one with the east branch delayed and one with a weak leaf buffer
   must each fail it.
-- The hold-buffer report. Every buffer and delay cell that the flow adds
-  after synthesis outside the clock network is counted by the path that its
-  chain of buffers serves: from an east input port, into an SRAM input, on a
-  scan path (into a scan input, a lockup latch or a scan output), register
-  to register, or another port. A cell is added when its name is not in the
-  synthesized netlist, so the netlist must match the synthesis cell count
-  and hold every register and macro of the layout. A netlist copy without
-  its first buffer must fail it, and so does a cell that fits no class.
+- The hold-buffer report (``make hold-buffers``). Every buffer and delay
+  cell that the flow adds after synthesis outside the clock network is
+  counted by class, that is by the path that its chain of buffers serves:
+  from an east input port, into an SRAM input, on a scan path (into a scan
+  input, a lockup latch or a scan output), register to register, or another
+  port. The spare buffers, tied at their inputs and without a load, serve no
+  path and form a class of their own. A cell is added when its name is not
+  in the synthesized netlist, so the netlist must match the synthesis cell
+  count and hold every register and macro of the layout. A netlist copy
+  without its first buffer must fail it (``hold-buffers-bad``), and so does a
+  cell that fits no class.
 - Utilization, the SLVT share and the floorplan rules (macro places and
   orientation, keep-outs, pin sides, port flops, chains, routing layers), the
   last in CI on the placed design.
+- The spare count (``make check-spares``). The floorplan and scan check
+  counts the spares on the final layout by island and kind (Spare cells,
+  Utilization). Its failing copy (``check-spares-bad``) is the final layout
+  with one island taken out, and the check must fail it on the spare count.
 - The IR run of the first floorplan and the trial clock tree, both before RTL
   freeze.
 - The protocol models above, with ``make model``, outside CI.
 
-For release 1.2 the bench, gate simulation, coverage and mutants run on the
-ECO's sign-off configuration. The idle-flush cases are part of ``closing``,
-so the bench keeps its twelve runs under 40 s. We also run:
-
-- The release 1.1 testbench, unpatched, on the changed RTL and on the ECO's
-  netlist. With ``IDLE_FLUSH`` at its reset value the change must not show.
-- The floorplan and scan check and the scan shift simulation on the ECO's
-  final database, since the tree stage that CI checks is release 1.1's.
+Release 1.2, as an ECO, also ran the release 1.1 testbench on its changed
+design and the floorplan and scan check on the ECO's own database (record
+r10).
