@@ -104,14 +104,20 @@ set macro_clock_levels 2            ;# tree levels above the register leaves
 set macro_clock_step 40.0           ;# most wire, um, between two buffers of a macro's clock
 set scan_delay_buffer BUFx4_ASAP7_75t_SL
 set scan_balance_tolerance 12       ;# trees' mean arrivals in SHIFT, ps
-set core_tree_skew {-max_skew 40}               ;# -max_skew N bounds the main trees' own skew; empty leaves it to the tree builder
+# With -max_skew 40 the tree builder delayed the whole main core tree by
+# about 35 ps on placement estimates (308.5 to 342.8 ps against 273.3 to
+# 307.1 ps without it), with no narrower spread, and the east branch then
+# had to follow it. The main trees are built without a bound.
+set core_tree_skew {}                ;# -max_skew N bounds the main trees' own skew; empty leaves it to the tree builder
 set core_root_gate OR3x4_ASAP7_75t_SL
 set gated_tree_options {}           ;# further options for the trees behind the clock gates
 set insertion_limit 350             ;# from each clock pin through its mux, ps
 set east_skew_target 80            ;# east branch's earliest register behind the main core tree's latest, ps, placement estimate
 set east_delay_buffer BUFx4_ASAP7_75t_SL
+# East branch head sizes, strongest first. BUFx2 gave the branch's first
+# buffer 103 ps of slew at SS, over the 75 ps limit, so the list ends at BUFx5.
 set east_head_sizes {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-    BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}  ;# east branch head, strongest first
+    BUFx5_ASAP7_75t_SL}
 set east_output_flop SDFHx4_ASAP7_75t_SL
 set east_port_buffer BUFx12f_ASAP7_75t_SL
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
