@@ -93,8 +93,8 @@ $(LAYOUT_DIR)/%.odb:
 	$(layout_log_check) $(LAYOUT_DIR)/$*.log
 
 # HOLD ON EXTRACTED WIRES
-# One process a mode, SHIFT then FULL, each on the wires of the stage before
-# it. The FULL round writes 5_route, which the route fixes read.
+# One process a mode, SHIFT, FULL and then HALF, each on the wires of the
+# stage before it. The HALF round writes 5_route, which the route fixes read.
 define hold_round
 $(LAYOUT_DIR)/$(3).sum: FORCE
 	$$(call sums,$$(LAYOUT_COMMON) flow/hold.tcl,LIBRARIES PLACEMENT ROUTING,ROUND_MODE=$(1))
@@ -107,7 +107,8 @@ $(LAYOUT_DIR)/$(3).odb: $(LAYOUT_DIR)/$(3).sum $(LAYOUT_DIR)/$(2).odb
 endef
 
 $(eval $(call hold_round,SHIFT,5a_route,5b_hold_shift))
-$(eval $(call hold_round,FULL,5b_hold_shift,5_route))
+$(eval $(call hold_round,FULL,5b_hold_shift,5c_hold_full))
+$(eval $(call hold_round,HALF,5c_hold_full,5_route))
 
 # FINAL LAYOUT AND VIEWS
 final: $(LAYOUT_DIR)/final.gds
@@ -120,8 +121,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 
 # REPORTS
 # Timing in each mode at both corners, by default of the placed design, the
-# tree stage and the final layout: make timing TIMING_STAGES="5b_hold_shift 5_route"
-# gives the routing stage before and after its FULL round.
+# tree stage and the final layout: make timing TIMING_STAGES="5b_hold_shift 5c_hold_full 5_route"
+# gives the routing stage before and after its FULL and HALF rounds.
 TIMING_STAGES ?= 3_place 4_cts final
 
 timing: $(patsubst %,$(LAYOUT_DIR)/%.odb,$(filter-out final,$(TIMING_STAGES))) $(if $(filter final,$(TIMING_STAGES)),$(LAYOUT_DIR)/final.def)

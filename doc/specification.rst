@@ -829,8 +829,8 @@ figure is that limit scaled by the cells' slow-to-typical ratio of about
 Hold repair
 ~~~~~~~~~~~
 
-Hold is repaired in four rounds of the routing stage. The first two run on
-global routes, the last two on the extracted wires of the detailed routes,
+Hold is repaired in five rounds of the routing stage. The first two run on
+global routes, the last three on the extracted wires of the detailed routes,
 since the routed core tree comes out faster than the global routes foretold
 and inputs into the smaller trees lose up to 20 ps against the mean arrival.
 
@@ -845,6 +845,11 @@ SHIFT, extracted wires      8             crossings from the detector
                                           side read up to 6 ps worse in
                                           sign-off
 FULL, extracted wires       5             the sign-off timer's few ps
+HALF, extracted wires       5             the Gen4 leg reaches the east
+                                          registers later than the Gen5
+                                          leg, and an east input read
+                                          -0.7 ps at FF in HALF after
+                                          the FULL round
 ==========================  ============  ==============================
 
 Each round on extracted wires runs in a process of its own, which reads the
