@@ -206,6 +206,7 @@ run-pictures: pictures
 	convert $(LAYOUT_DIR)/final_layout.png -resize 600x -colors 128 runs/pictures/$(RUN)_final_layout.png
 	convert $(LAYOUT_DIR)/final_congestion.png -resize 600x -colors 128 runs/pictures/$(RUN)_final_congestion.png
 	convert $(LAYOUT_DIR)/final_layout.png -resize 300x -colors 64 runs/pictures/layout_small.png
+	convert $(LAYOUT_DIR)/final_spares.png -resize 600x -colors 128 runs/pictures/$(RUN)_spares.png
 
 pictures: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/final.def
 	for stage in 3_place 4_cts final; do PICTURE_STAGE=$$stage $(picture_run) flow/picture.tcl > $(LAYOUT_DIR)/picture_$$stage.log 2>&1 || exit 1; done

@@ -6,8 +6,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* 
 set mode_sdc {FULL constraints/dundalk_dma_full.sdc HALF constraints/dundalk_dma_half.sdc SHIFT constraints/dundalk_dma_shift.sdc}
 
 # FLOORPLAN
-set utilization 0.54
+set utilization 0.54                ;# planned at the outline's sizing
 set aspect_ratio 1.4                ;# height over width, upright outline
+set core_sites 3114                 ;# 168.16 um, frozen outline
+set core_rows 872                   ;# 235.44 um
 set macro_halo 2.0
 set min_channel 14.0
 set east_strip 10.0                 ;# port flops between the stream buffer and the east edge

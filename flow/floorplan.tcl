@@ -30,10 +30,13 @@ foreach inst [$block getInsts] {
 }
 
 # DIE
+# The outline was sized at release 1.0's RTL freeze, from the cell area at
+# the planned utilization, and is frozen since, so that the pins and the top's
+# abstract stay as they are. Sized again from release 2.0's netlist, the die
+# came out 40,819 um2 against the goal of 40,469 um2, and every pin moved.
 set margin 1.08                    ;# four rows between core and die edge
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set rows [expr {2 * round($aspect_ratio * $sites * $site_width / $row_height / 2)}]
+set sites $core_sites
+set rows $core_rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set core_lx $margin
