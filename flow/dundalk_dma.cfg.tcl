@@ -17,6 +17,8 @@ set east_pin_layer M4
 set west_strip 8.0                  ;# port flops between the ingest FIFO and the west edge
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+set scan_pin_first 114.192          ;# centre of scan_mode's pin on the south edge, um
+set scan_pin_pitch 0.128
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_L
 

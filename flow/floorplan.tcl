@@ -170,9 +170,29 @@ set apb [concat apb_rst_n [ports_in_order apb_paddr*] apb_psel apb_penable apb_p
     [ports_in_order apb_prdata*] apb_pready apb_pslverr [ports_in_order irq*]]
 set scan [concat scan_mode scan_en [ports_in_order scan_in*] [ports_in_order scan_out*]]
 set_io_pin_constraint -region bottom:0-[expr {$die_ux / 2 - $gap}] -pin_names $apb
-set_io_pin_constraint -region bottom:[expr {$die_ux / 2 + $gap}]-$die_ux -pin_names $scan
 set_io_pin_constraint -group -order -pin_names $apb
-set_io_pin_constraint -group -order -pin_names $scan
+
+# The pin placer's place for the scan group moved with the netlist, 0.512 um
+# west for release 2.0's, so the scan pins are put at release 1.0's places,
+# in order, and the top's abstract stays as it is.
+set scan_x $scan_pin_first
+foreach pin $scan {
+    place_pin -pin_name $pin -layer M7 -location [list $scan_x 0] -force_to_die_boundary
+    set scan_x [expr {$scan_x + $scan_pin_pitch}]
+}
+
+# place_pin draws them 70 nm long where the pin placer draws 69, so each
+# shape is drawn again to the placer's length.
+foreach pin $scan {
+    foreach bpin [[$block findBTerm $pin] getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set layer [$box getTechLayer]
+        set x_low [$box xMin]
+        set x_high [$box xMax]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer $x_low 0 $x_high 69
+    }
+}
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
