@@ -28,6 +28,10 @@ r09  b961dd0  release run, PASS       +8.1      +329.0    +388.4     0    +2.5  
 r10  ebfcbce  ECO, sign-off, 3 fail   +8.1      +329.0    +388.4     0    +2.8   none      fail  83,920       14,927       4,423
 r10  c3a715a  ECO, recording, PASS    +8.1      +329.0    +388.4     0    +2.8   none      0     83,920       14,927       4,423
 r10  9f54626  ECO, release run, PASS  +8.1      +329.0    +388.4     0    +2.8   none      0     83,920       14,927       4,423
+r11  0e5cd08  routed, slack 3 fail    -11.3     n/a       n/a        n/a  -0.6   none      n/a   n/a          n/a          see record
+r11  85ee196  routed, slack pass      +4.7      n/a       n/a        0    +2.3   none      n/a   n/a          n/a          see record
+r11  ea54a89  routed, slack 1 fail    +10.9     n/a       n/a        n/a  -0.7   none      n/a   n/a          n/a          see record
+r11  434e251  recording, goals fail   +0.8      +324.9    +389.9     0    +4.3   none      0     81,595       15,149       7,609
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
@@ -46,3 +50,16 @@ DRC and LVS on a stale GDS, which passed once the GDS was rebuilt, and the
 record check, which had no row yet. Its release run on ``9f54626``, which
 holds the recording run's csv rows, passed with every own check on the same
 two layouts.
+
+r11 is release 2.0, built again from the RTL with spare cells. Its hold
+buffers are counted by the hold-buffer report, which takes every buffer and
+delay cell added after synthesis outside the clock network (7,609 on
+``434e251``, 52 of them spares), where earlier rows count those that the
+hold repair named. Its first three rows are development layouts timed by
+``--only`` runs of the sign-off command: the new RTL on release 1.2's flow
+(east output setup -11.3 ps), the finer east branch delay (every slack item
+passed), and the tree without a skew bound with the spares in place (one
+east input 0.7 ps short of hold in HALF). The recording run on ``434e251``
+passed 27 checks and failed the die-area goal, because the floorplan sized
+the outline again from the new netlist; ``12cd6db`` and ``4a9114d`` freeze
+the outline and the scan pins at release 1.2's.
