@@ -470,10 +470,13 @@ Floorplan
 
 The outline is a 1:1.4 rectangle placed upright (width to height), so the
 east and west edges are long enough for their pins and port flops, and the
-west-to-east data path is short. Its size is set at the first synthesis at
-54% utilization (cells and macros over the core) and fixed at RTL freeze. The
-plan's estimate was 8,000 um2 of cells and 7,900 um2 of macros, a core of
-about 145 x 205 um.
+west-to-east data path is short. Its size was set at release 1.0's RTL
+freeze at 54% utilization (cells and macros over the core) and is fixed
+since: a core of 3,114 sites by 872 rows (168.16 x 235.44 um) in a die of
+170.32 x 237.60 um. Later netlists are placed in that outline, so that the
+pins and the top's abstract stay as they are, and the scan pins keep their
+places on the south edge. The plan's estimate was 8,000 um2 of cells and
+7,900 um2 of macros, a core of about 145 x 205 um.
 
 - East strip. About 760 pins on M4 and M6 (395 request, 363 completion), with
   about 700 port flops and their buffers within a few microns of the edge.
