@@ -340,3 +340,28 @@ What failed on the way
 Not done in this record: the recording and release runs of the frozen
 outline's layout, its hand-off views and their checks, and the sign-off
 slack and clock figures of that layout.
+
+The frozen outline
+------------------
+
+A development build of ``4a9114d`` (synthesis and every layout stage at 12
+threads) was checked with ``--only`` runs of the sign-off command and the own
+clock report. Its LEF's 1,213 pin blocks equal release 1.2's
+(``make handoff-lef-pins``), and sign-off's slack (66 of 66), electrical,
+placement and size checks passed:
+
+==========================================  =============  ===========
+Figure                                      ``434e251``    ``4a9114d``
+==========================================  =============  ===========
+FULL SS setup (east input)                  +0.8           +5.7
+Worst hold                                  +4.3 (SHIFT)   +0.2 (SHIFT)
+HALF FF hold                                +4.6           +2.8
+East output setup from the pin (FULL)       +13.9          +13.0
+Core skew, FULL (own clock report)          65.6           72.3
+East registers' least margin (own report)   +15.3          +18.2
+==========================================  =============  ===========
+
+The worst hold is ``u_regs.cmd_wdata_q[3]`` to ``u_regs.u_core.timeout[3]``
+in SHIFT at FF, a register-unit path, and it has not been worked on. The
+recording and release runs of this layout, and its hand-off views, are the
+next step.
