@@ -183,7 +183,8 @@ tree, the floorplan check (and its run on a damaged copy, which must fail),
 the scan shift simulation and the equivalence check on the tree stage's
 netlist, and the sign-off command's early checks on the placed database.
 On a clean clone of `434e251` with an empty `HOME` it took 27 minutes with
-4 threads, beside the recording run (record r11). A whole sign-off run took
+4 threads, beside the recording run, and on `84e9786` (the frozen outline)
+21 minutes with 6 threads (record r11). A whole sign-off run took
 about 2 hours on 8 threads, most of it in the exceptions audit, which runs
 one thread a mode.
 
