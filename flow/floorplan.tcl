@@ -173,7 +173,7 @@ set_io_pin_constraint -region bottom:0-[expr {$die_ux / 2 - $gap}] -pin_names $a
 set_io_pin_constraint -group -order -pin_names $apb
 
 # The pin placer's place for the scan group moved with the netlist, 0.512 um
-# west for release 2.0's, so the scan pins are put at release 1.0's places,
+# west for release 2.0's, so the scan pins are put at release 1.2's places,
 # in order, and the top's abstract stays as it is.
 set scan_x $scan_pin_first
 foreach pin $scan {
@@ -183,6 +183,7 @@ foreach pin $scan {
 
 # place_pin draws them 70 nm long where the pin placer draws 69, so each
 # shape is drawn again to the placer's length.
+set scan_pin_length [expr {round(0.069 * $dbu)}]
 foreach pin $scan {
     foreach bpin [[$block findBTerm $pin] getBPins] {
         set box [lindex [$bpin getBoxes] 0]
@@ -190,7 +191,7 @@ foreach pin $scan {
         set x_low [$box xMin]
         set x_high [$box xMax]
         odb::dbBox_destroy $box
-        odb::dbBox_create $bpin $layer $x_low 0 $x_high 69
+        odb::dbBox_create $bpin $layer $x_low 0 $x_high $scan_pin_length
     }
 }
 
