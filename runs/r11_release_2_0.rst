@@ -308,7 +308,8 @@ copy of that build stopped at the LEF pin comparison for the same reason.
 ``12cd6db`` fixes the core at 3,114 sites by 872 rows, release 1.0's. The
 pin placer then put every pin at release 1.2's place but the scan group,
 which it set 0.512 um west, so ``4a9114d`` places the 34 scan pins at
-release 1.0's places. The layout of the frozen outline is therefore a new
+release 1.2's places (the commit message says release 1.0's; only release
+1.2's LEF was compared). The layout of the frozen outline is therefore a new
 one, and its figures are not those of this run. The run's ``runs/signoff.csv``
 rows were not committed, since they belong to this layout.
 
@@ -348,7 +349,8 @@ A development build of ``4a9114d`` (synthesis and every layout stage at 12
 threads) was checked with ``--only`` runs of the sign-off command and the own
 clock report. Its LEF's 1,213 pin blocks equal release 1.2's
 (``make handoff-lef-pins``), and sign-off's slack (66 of 66), electrical,
-placement and size checks passed:
+placement and size checks passed (``runs/r11_signoff_excerpts.txt`` holds the verdict lines of this
+build and of the recording run):
 
 ==========================================  =============  ===========
 Figure                                      ``434e251``    ``4a9114d``

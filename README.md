@@ -19,8 +19,8 @@ a clean checkout of `434e251` gave SIGNOFF FAIL with 27 checks passed and one
 failed: the die-area goal (40,819 um2 against at most 40,469 um2), because the
 floorplan sized the outline again from the new netlist's area and every pin
 moved with it. Every other check passed, slack 66 of 66 among them (record
-r11). `12cd6db` and `4a9114d` freeze the outline and the scan pins at
-release 1.0's places; the layout that they give is checked below
+r11). `12cd6db` and `4a9114d` freeze the outline at release 1.0's size and
+the scan pins at release 1.2's places; the layout that they give is checked below
 (a development build of `4a9114d` passed sign-off's slack (66 of 66),
 electrical, placement and size checks, with FULL setup +5.7 ps, worst hold
 +0.2 ps (SHIFT FF, `u_regs.cmd_wdata_q[3]` to `u_regs.u_core.timeout[3]`),
@@ -53,7 +53,7 @@ Its layout has the outline sized again from the netlist, which `12cd6db`
 replaces by release 1.2's outline, so the next layout's figures will differ.
 Release 1.2's figures are in record r10.
 
-| Target | Limit | Measured (r11) |
+| Target | Limit | Measured (r11, recording run on `434e251`) |
 |---|---|---|
 | Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +0.8 ps (SS, an east input), worst hold +4.3 ps (SHIFT FF) |
 | East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.9 ps (`pcie_cpl_tready`); HALF +329.5 ps |
@@ -66,7 +66,7 @@ Release 1.2's figures are in record r10.
 | Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,461 to 1,506 flops, clocks parked 0 and 1 |
 | Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | pass on both |
 | SLVT share | <= 25% | 6.4% of 81,595 cells |
-| Utilization after placement (floorplan check) | <= 66% | 57.2% with spares, 57.0% without (CI's tree stage of `434e251`) |
+| Utilization after placement (floorplan check) | <= 66% | 57.2% with spares, 57.0% without |
 | Spare cells, counted on the final layout | as planned | 52 of 52 islands, 768 cells, 104 spare scan flops (84 core, 16 detector, 4 APB) |
 | Static IR drop per rail | <= 2% | 1.57% worst rail |
 | Power on the workload run (TT) | reported | 108.7 mW |
@@ -168,7 +168,8 @@ Open:
 ## RTL freeze
 
 The RTL of release 2.0 is frozen at commit `0e5cd08`, with `NUM_STREAMS` = 6
-and 70,420 synthesized cells. Later commits change the testbench, flow and
+and 70,420 synthesized cells by the synthesis report (70,410 by the sign-off
+command's count, record r11). Later commits change the testbench, flow and
 documents only. The outline is release 1.2's: a core of 168.16 x 235.44 um
 (39,592 um2) in a die of 170.32 x 237.60 um. A later RTL change needs a
 reason from a report, a review finding or a failing test, named in its
