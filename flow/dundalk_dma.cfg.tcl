@@ -131,6 +131,8 @@ set clock_layers M5-M7
 set route_hold_margin -0.1          ;# just under 0: no padding of ends that meet hold
 set extracted_hold_margin 5         ;# FULL's round on extracted wires (SHIFT's is below), for the sign-off timer's few ps
 set shift_extracted_hold_margin 8  ;# SHIFT's round on extracted wires: its crossings from the detector side read up to 6 ps worse in sign-off
+set shift_hold_uncertainty 10      ;# the SHIFT constraints' hold uncertainty on scan_clk
+set shift_cross_tree_hold_uncertainty 16  ;# SHIFT's round, at registers captured from another tree: sign-off reads the core tree's scan leg up to 8 ps later
 set east_shift_lead 0               ;# east branch ahead of the core tree's mean in SHIFT, ps
 set shift_hold_margin 0             ;# on global routes; east outputs pay for any SHIFT pad with FULL setup
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
