@@ -138,8 +138,11 @@ The 616 east port registers are clocked by an early branch of the core
 domain, taken from a copy of the core mux's OR3, so that the east port meets
 its budgets from the clock pins (next section). In FULL and HALF the branch
 leads the rest of the core tree by up to the skew limit. In SHIFT its scan
-input is delayed, so that it arrives at the core tree's mean. The figures of
-release 1.1 are in record r09.
+input is delayed, so that it arrives at the core tree's mean. In release 2.0
+the branch is delayed by the strength of its head buffers and needs no delay
+buffer in FULL and HALF. Its 395 output registers reach the 320 ps budget
+with +18.2 ps to spare at least (FULL, ``u_wreng.u_cpl.ready_q``), and the
+core skew is 72.3 ps in FULL (record r11).
 
 Both clocks of a pair must run whenever the block runs, the deselected one
 included. A hand-over needs edges of both legs, because the old leg's enable
@@ -281,32 +284,29 @@ Scan
 ----
 
 The block has 16 scan chains, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths below are release 1.1's, from the chains report
-of the tree stage, where the chains are stitched again by clock leaf. They
-hold 23,669 flops. The clock muxes' enable flops and the reset synchronizers
-are not scanned.
+``scan_out[i]``. The lengths below are release 2.0's, from the chains report
+of the tree stage, where the chains are stitched again by clock leaf (record
+r11). They hold 23,961 flops, the idle-flush flops and the 104 spare flops
+(the specification, Spare cells) among them. The clock muxes' enable flops
+and the reset synchronizers are not scanned.
 
 =================================  ===============================  ======
 Chains                             Tree                             Length
 =================================  ===============================  ======
-0, 2                               Detector                         1,452
-5                                  Detector, then APB               1,452
-1, 4, 8, 10, 13                    Core                             1,485
-3, 6, 7, 9, 11, 12, 14, 15         Core                             1,486
+0, 1                               Detector                         1,461
+5                                  Detector, then APB               1,462
+2                                  Core                             1,505
+3, 4, 6 to 15                      Core                             1,506
 =================================  ===============================  ======
 
 Chain 5 is the only chain that crosses trees. It passes from
-``u_ingest.g_side[35].entry_q[9]`` (detector tree) to
-``u_regs.g_stream[0].wptr_lo_q[20]`` (APB tree) through the one lockup latch,
+``u_ingest.g_side[0].entry_q[47]`` (detector tree) to
+``u_regs.g_stream[2].desc_lo_q[20]`` (APB tree) through the one lockup latch,
 ``scan_lockup_0``, which the detector tree clocks. The final DEF places the
-latch at (48.98, 15.39) um. The kit's scan flops have a QN output only, so
+latch at (36.07, 12.96) um. The kit's scan flops have a QN output only, so
 each link inverts, and the pattern tool must take the inversion from the
-netlist.
-
-In release 2.0 the chains are stitched again with the idle-flush flops and
-the spare flops (the specification, Spare cells), and their lengths come with
-its run record. The top's scan patterns must be generated from the netlist
-of the release it uses, since the chains of the releases differ.
+netlist. The chains differ from release 1.2's, so the top's scan patterns
+must be generated from the netlist of the release it uses.
 
 In SHIFT the top holds ``scan_mode`` and ``scan_en`` at 1 and drives
 ``scan_clk``. ``scan_mode`` closes the functional legs and opens the scan leg
@@ -356,14 +356,14 @@ VSS    16     5.11, 55.11, 105.11, 155.11          43.8, 93.8, 143.8, 193.8  132
 =====  =====  ===================================  ========================  ===========
 
 The static drop is limited to 2% of the 0.7 V supply on each rail, for the
-block and the top together, since the drops add. Record r07 measured it
-with the workload's 106.7 mW:
+block and the top together, since the drops add. Record r11 measured it on
+release 2.0 with the workload's 107.9 mW:
 
 =====  ========================  ========================
-Rail   Block (record r07)        Left to the top
+Rail   Block (record r11)        Left to the top
 =====  ========================  ========================
 VDD    1.24% (8.7 mV)            0.76% (5.3 mV)
-VSS    1.58% (11.1 mV)           0.42% (2.9 mV)
+VSS    1.58% (11.0 mV)           0.42% (3.0 mV)
 =====  ========================  ========================
 
 The worst drops sit at the ingest register files on the west side.
@@ -417,8 +417,8 @@ views were written from the constraints without the driving cell, so the
 top's driver is counted once. Each view is written by a timer run that loads
 its own corner alone, so that a fast view carries no slow delay that would
 hide a hold miss at the top: ``pcie_cpl_tready``'s clock-to-output reads
-283.7 ps in the FULL slow view and 187.7 ps in the FULL fast view (record
-r09). The SHIFT SDC must be read with a copy of
+283.2 ps in the FULL slow view and 187.4 ps in the FULL fast view (record
+r11). The SHIFT SDC must be read with a copy of
 the kit's sequential Liberty whose falling clock-gate arc has no condition on
 ``SE``, as sign-off does, because ``scan_en`` holds the ``SE`` pin of all clock
 gates at 1 and the gated registers are otherwise left untimed.
@@ -451,10 +451,16 @@ again from scratch. For the top this means:
 - The ports, pins, pin order and outline equal release 1.2's, so the pin
   tables above hold and the LEF's pins equal release 1.2's. ``make handoff``
   compares the LEF's pin blocks with release 1.2's.
-- Every hand-off view is rebuilt from the new layout. The sections above
-  carry release 2.0's figures once its run record is written, and until then
-  they name the record that each figure comes from. Views of different
-  releases must not be mixed in one top.
+- Every hand-off view is rebuilt from the new layout, and the sections above
+  carry release 2.0's figures (record r11). Views of different releases must
+  not be mixed in one top.
+- Hold inside the block has at least +4.0 ps at SHIFT FF
+  (``u_wreng.s2_keep_q[7]`` to ``u_wreng.u_rq.keep_q[7]``) and +6.2 ps at
+  FULL FF, by the block's sign-off. Flat timing of a top,
+  with both netlists and their SPEF files, can read hold inside a block a
+  few ps worse than the block alone, so the top should time SHIFT and the
+  fast corner flat with this block's netlist and SPEF, and not on the
+  Liberty views alone.
 
 Release 1.2
 -----------
@@ -471,8 +477,8 @@ Open items
 
 - Release 1.0 is commit ``8d73367`` (record r08), release 1.1 is
   ``110ad5d`` (record r09) and release 1.2 is ``9f54626`` (record r10).
-  Release 2.0's RTL is frozen at ``0e5cd08``, and its layout and release run
-  are not yet recorded.
+  Release 2.0's RTL is frozen at ``0e5cd08``, and its layout passed its
+  recording run on ``fa02ab2`` (record r11).
 - The two SPEF views carry the same extraction, and the SDC views name a
   reference register for the west, south and SHIFT budgets instead of a
   value.

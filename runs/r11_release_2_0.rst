@@ -129,15 +129,20 @@ and names. They are:
 Given to the tree builder as sinks, the spare flops moved the main tree's
 estimate by about 10 ps, so they are taken off their roots while the trees
 are built and hung on the nearest ungated leaf of their own tree afterwards.
-Synthesis gives 70,420 cells, without spares. The recording run's layout holds 81,595 placed cells (the
-sign-off command's count, taps, fill and decaps aside) with the 768 spares.
-The floorplan check gives a utilization after placement of 57.2% with the
-spares and 57.0% without, and 58.1% and 57.8% on the final layout.
+Synthesis gives 70,420 cells by its report and 70,410 by the sign-off
+command's count, without spares. The layout of the recording run on
+``fa02ab2`` holds 81,258 placed cells (the sign-off command's count, taps,
+fill and decaps aside) with the 768 spares. The floorplan check gives a
+utilization after placement of 57.6% with the spares and 57.4% without, and
+58.5% and 58.2% on the final layout (on ``434e251``, before the outline was
+frozen, 57.2% and 57.0% after placement).
 
 .. image:: pictures/r11_spares.png
 
-The picture is the recording run's final layout with the spares in red; the
-two east groups sit in the east strip. ``pictures/r11_final_layout.png`` and
+The picture is the final layout of the recording run on ``fa02ab2`` with
+the spares in red; the two east groups sit in the east strip. The pictures
+were drawn from a development build of the same commit, whose final DEF and
+netlist are byte-identical to the recording run's. ``pictures/r11_final_layout.png`` and
 ``pictures/r11_final_congestion.png`` are the routed layout and its
 congestion map.
 
@@ -172,9 +177,11 @@ Main core tree options                     Estimate, earliest to latest (ps)
 no bound                                   273.3 to 307.1
 =========================================  ================================
 
-The main trees are now built without a bound. The routed core skew came to
-65.5 ps in FULL and HALF and 42.6 ps in SHIFT, and the east branch needs no
-delay at all.
+The main trees are now built without a bound. On the recording run on
+``434e251`` the routed core skew came to 65.5 ps in FULL and HALF and 42.6 ps
+in SHIFT, and the east branch needed no delay at all. On the frozen outline
+(the recording run on ``fa02ab2``) it is 72.3 ps in FULL, 72.2 ps in HALF and
+33.7 ps in SHIFT, against release 1.2's 72.9 ps in FULL.
 
 Hold repair and the route fixes
 -------------------------------
@@ -234,51 +241,54 @@ Slack before and after
 ----------------------
 
 Sign-off's slack in ps, release 1.2 (its recording run on ``c3a715a``, record
-r10) and release 2.0 (the recording run on ``434e251``). The worst setup at
-TT and FF is now an east output from the pin, which the release 1.2 table
-did not take in.
+r10) and release 2.0 (the recording run on ``fa02ab2``, below). The worst
+setup at TT and FF is now an east output from the pin, which the release 1.2
+table did not take in.
 
 ==========  ========  ==========  =======  ==========  =======
 Mode        Corner    Setup 1.2   2.0      Hold 1.2    2.0
 ==========  ========  ==========  =======  ==========  =======
-FULL        SS        +8.1        +0.8     +23.2       +24.2
-FULL        TT        +132.5      +85.2    +13.3       +12.6
-FULL        FF        +199.3      +121.2   +5.9        +6.7
-HALF        SS        +329.0      +324.9   +23.2       +24.2
-HALF        FF        +425.9      +415.4   +5.8        +4.6
-SHIFT       SS        +388.4      +389.9   +18.4       +20.8
-SHIFT       FF        +425.9      +426.8   +2.8        +4.3
+FULL        SS        +8.1        +5.7     +23.2       +21.7
+FULL        TT        +132.5      +81.5    +13.3       +13.2
+FULL        FF        +199.3      +118.6   +5.9        +6.2
+HALF        SS        +329.0      +329.4   +23.2       +21.7
+HALF        FF        +425.9      +416.3   +5.8        +2.8
+SHIFT       SS        +388.4      +388.3   +18.4       +21.1
+SHIFT       FF        +425.9      +425.5   +2.8        +4.0
 ==========  ========  ==========  =======  ==========  =======
 
-East output setup from the pin is +13.9 ps in FULL at SS (``pcie_cpl_tready``),
-against +13.2 ps in release 1.2, and +329.5 ps in HALF. The worst FULL setup,
-+0.8 ps, is an east input with its hold delay (``pcie_cpl_tdata[142]`` to
-``u_wreng.u_cpl.data_q[106]``), where release 1.2 had +8.1 ps; Hold repair
-and the route fixes above give the reason. The worst hold is +4.3 ps (SHIFT
-FF, ``u_wreng.s2_valid_q`` to ``u_wreng.u_rq.valid_q``), against +2.8 ps.
+East output setup from the pin is +13.0 ps in FULL at SS (``pcie_cpl_tready``),
+against +13.2 ps in release 1.2, and +329.4 ps in HALF. The worst FULL setup,
++5.7 ps, is an east input with its hold delay (``pcie_cpl_tdata[121]`` to
+``u_wreng.u_cpl.data_q[97]``), where release 1.2 had +8.1 ps. The worst hold
+is +2.8 ps (HALF FF, ``pcie_cpl_thdr[5]`` to ``u_wreng.u_cpl.tag_q[5]``),
+equal to release 1.2's +2.8 ps, and SHIFT FF's is +4.0 ps. Margins against
+release 1.2 below gives the reasons where release 2.0 is thinner.
 
 Hold buffers by class
 ---------------------
 
 The hold-buffer report (``make hold-buffers``) takes every buffer and delay
 cell that was added after synthesis outside the clock network and classes it
-by the path it serves. The recording run's own check gives:
+by the path it serves. The own check of the recording run on ``fa02ab2``
+gives:
 
 ==========================  =======  ===========  ==========
 Class                       Buffers  Delay cells  Area (um2)
 ==========================  =======  ===========  ==========
-East inputs                 219      1,276        138.68
-SRAM inputs                 23       292          23.28
-Scan                        59       744          53.52
-Register to register        1,807    1,114        297.13
-Other ports                 1,338    685          325.57
+East inputs                 181      1,227        133.38
+SRAM inputs                 18       250          18.09
+Scan                        56       763          55.75
+Register to register        1,726    1,259        302.67
+Other ports                 1,335    660          321.05
 Spares                      52       0            4.17
-Total                       3,498    4,111        842.36
+Total                       3,368    4,159        835.11
 ==========================  =======  ===========  ==========
 
-1,497 more sit on the clock network. The other ports' class holds the west
+1,382 more sit on the clock network. The other ports' class holds the west
 and south port buffers and their hold delay, and the spares' class the spare
-buffers, which have no load.
+buffers, which have no load. On ``434e251`` the report gave 7,609 cells
+(3,498 buffers and 4,111 delay cells).
 
 The recording run on ``434e251``
 --------------------------------
@@ -311,7 +321,20 @@ which it set 0.512 um west, so ``4a9114d`` places the 34 scan pins at
 release 1.2's places (the commit message says release 1.0's; only release
 1.2's LEF was compared). The layout of the frozen outline is therefore a new
 one, and its figures are not those of this run. The run's ``runs/signoff.csv``
-rows were not committed, since they belong to this layout.
+rows were not committed, since they belong to this layout. Its slack by mode
+and corner, for the record:
+
+==========  ========  =======  =======
+Mode        Corner    Setup    Hold
+==========  ========  =======  =======
+FULL        SS        +0.8     +24.2
+FULL        TT        +85.2    +12.6
+FULL        FF        +121.2   +6.7
+HALF        SS        +324.9   +24.2
+HALF        FF        +415.4   +4.6
+SHIFT       SS        +389.9   +20.8
+SHIFT       FF        +426.8   +4.3
+==========  ========  =======  =======
 
 Every other check passed on this layout, and the own checks too (the four-state
 reset on RTL and netlist, the switch simulation, scan shift with the clocks
@@ -319,6 +342,149 @@ parked at 0 and 1, the SLVT share, the clock report, the floorplan and spare
 checks, the hold-buffer report and every failing-input case). CI on a clean
 clone of ``434e251`` with an empty ``HOME`` passed in 27 minutes with 4
 threads, beside the recording run.
+
+The frozen outline
+------------------
+
+A development build of ``4a9114d`` (synthesis and every layout stage at 12
+threads) was checked with ``--only`` runs of the sign-off command and the own
+clock report. Its LEF's 1,213 pin blocks equal release 1.2's
+(``make handoff-lef-pins``), and sign-off's slack (66 of 66), electrical,
+placement and size checks passed (``runs/r11_signoff_excerpts.txt`` holds the verdict lines of this
+build and of the recording run):
+
+==========================================  ==============  ==============  ==============
+Figure                                      ``434e251``     ``4a9114d``     ``fa02ab2``
+==========================================  ==============  ==============  ==============
+FULL SS setup (east input)                  +0.8            +5.7            +5.7
+Worst hold                                  +4.3 (SHIFT)    +0.2 (SHIFT)    +2.8 (HALF)
+SHIFT FF hold                               +4.3            +0.2            +4.0
+HALF FF hold                                +4.6            +2.8            +2.8
+East output setup from the pin (FULL)       +13.9           +13.0           +13.0
+Core skew, FULL (own clock report)          65.6            72.3            72.3
+East registers' least margin (own report)   +15.3           +18.2           +18.2
+==========================================  ==============  ==============  ==============
+
+The last column is the recording run on ``fa02ab2`` (below), after the
+change of the next section.
+
+The worst hold is ``u_regs.cmd_wdata_q[3]`` to ``u_regs.u_core.timeout[3]``
+in SHIFT at FF, a path from the APB tree to the core tree (next section).
+
+Hold across trees in SHIFT
+--------------------------
+
+On the frozen outline's development build the worst hold was +0.2 ps, at
+SHIFT FF from ``u_regs.cmd_wdata_q[3]`` (APB tree) to
+``u_regs.u_core.timeout[3]`` (core tree). SHIFT clocks all three trees from
+``scan_clk``, so the data paths of the crossings between trees are timed for
+hold there, and their two clock paths share only the port. The layout tool's
+timer read that path at +9.1 ps on the same layout, and the SHIFT round on
+extracted wires, which repairs ends under 8 ps, left it alone. Both timers put
+the launching register's clock at 150.9 ps; the difference is on the capture
+side, where sign-off has the core tree's scan leg 7.8 ps later (193.7 against
+185.9 ps), 4.8 ps of it in the core mux's scan gate
+(``u_core_clk.u_gate_scan.u_cell``, 34.6 against 29.8 ps, for the same
+load within 0.05 fF).
+
+``fa02ab2`` gives the registers that such a path captures a larger hold
+uncertainty in the SHIFT round only: 16 ps in place of the constraints' 10
+ps, set on their clock pins, where the round finds a path from another tree
+under 14 ps on the layout tool's figures. The layout keeps none of it, and
+FULL and HALF are not touched. On the frozen outline the round widened 49
+registers (34 captured by the core tree from the detector tree, 12 by the APB
+tree from the core tree and 3 by the core tree from the APB tree) and added
+55 cells more than before (1,497 in all). Sign-off's SHIFT FF hold went from
++0.2 to +4.0 ps, and that path's from +0.2 to +10.1 ps; every other mode and
+corner read the same as before.
+
+The recording run on ``fa02ab2``
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+``fa02ab2`` with an empty ``build/``. Make built synthesis and every layout
+stage in about 5 minutes, the sign-off command took 109 minutes (the
+exceptions audits most of it), and the own checks 11 more; 125 minutes in
+all. The verdict lines are in ``runs/r11_signoff_excerpts.txt``::
+
+  PASS  slack        66 of 66 items passed, 1104 s
+  PASS  drc          3 of 3 items passed, 2577 s
+  PASS  clocks       21 of 21 items passed, 6527 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS dundalk_dma: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+Its 19 figures are the ``dundalk_dma`` rows of ``runs/signoff.csv``
+(``09f53c8``). Among them: die 40,467 um2, 70,410 synthesized cells, cell
+area 15,104 um2, wire length 775,937 um, power 107.9 mW, setup +5.69 ps and
+hold +2.83 ps. The sign-off command's IR check read 1.24% (8.7 mV) on VDD and
+1.58% (11.0 mV) on VSS, and the bench took 9.5 s with 98.96% of lines and
+98.33% of branches, and mutants 29 of 30 and 20 of 20.
+
+Every own check passed:
+
+- four-state reset on the RTL and the routed netlist, and the switch
+  simulation FULL to HALF to FULL (rings byte-exact, 6 streams, 37 blocks,
+  no mux phase under its limit);
+- scan shift of 1,570 cycles with the clocks parked at 0 and at 1;
+- the SLVT share, 6.1% of 81,258 cells;
+- the clock report: core skew 72.3 ps (FULL), 72.2 ps (HALF) and 33.7 ps
+  (SHIFT), detector 21.4 ps, APB 17.4 ps; insertion at most 302.1 ps (core,
+  SHIFT); the 395 east output registers within their limits, least margin
+  +18.2 ps in FULL and +333.0 ps in HALF; clock slew at most 57.1 ps at SS,
+  53.7 ps at TT and 52.3 ps at FF;
+- the floorplan and scan check: outline, macros, pins, 16 chains of 1,461 to
+  1,506 flops holding all 23,961 scan flops, one lockup latch, and the spares
+  after routing, 52 of 52 islands and 768 cells, with the spare flops 84, 16
+  and 4 by domain;
+- the hold-buffer report above;
+- and each check's run on its damaged input, which failed as it must.
+
+CI on a clean clone of ``fa02ab2`` with an empty ``HOME`` passed in 23
+minutes with 6 threads, beside this run.
+
+Margins against release 1.2
+---------------------------
+
+========================================  ===========  ========================
+Margin                                    Release 1.2  Release 2.0 (``fa02ab2``)
+========================================  ===========  ========================
+Setup, FULL SS                            +8.1         +5.7
+Hold, worst                               +2.8         +2.8 (HALF FF)
+Core skew, FULL (own clock report)        72.9         72.3
+East output setup from the pin, FULL SS   +13.2        +13.0
+========================================  ===========  ========================
+
+Hold and skew are no thinner. Setup and the east outputs are, for these
+reasons:
+
+- Setup. The worst, +5.7 ps, is one east input, ``pcie_cpl_tdata[121]`` to
+  ``u_wreng.u_cpl.data_q[97]``; the next east input has +10.5 ps and every
+  other endpoint more. Its chain is the input buffer (BUFx6f), five HB4 and
+  an HB1, 485 ps at SS, and at FF it keeps +32.4 ps of hold in FULL and
+  +29.0 ps in HALF, so it holds more delay than hold needs. The layout tool's
+  timer reads it at -4.5 ps of setup on the same layout: the data 5.4 ps
+  later through the chain (1142.9 against 1137.5 ps) and the capture clock
+  on the east branch 4.8 ps earlier (1181.5 against 1186.3 ps); and at +40.1
+  ps of FULL hold. The route fixes hold the east input chains, because their
+  setup repair on the layout tool's figures had cut one below hold in HALF
+  (Hold repair and the route fixes), so no stage of the flow trims this
+  chain. By the cell delays of the two reports, one HB1 less would give
+  about +35 ps of setup and about +16 ps of HALF hold. That edit was not
+  made: the flow's own timer cannot tell this chain from the others, and a
+  hand edit of one chain against sign-off's figures is no flow step.
+- East outputs. ``pcie_cpl_tready`` from ``u_wreng.u_cpl.ready_q`` has
+  +13.0 ps, 0.2 ps under release 1.2. The tree is built again in release
+  2.0, and the least east register margin of the own clock report is
+  +18.2 ps at that register, against +19.1 ps in release 1.2. It was not
+  worked on.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
+``09f53c8``, which holds the recording run's rows, was started after the
+recording run and had not finished when this text was committed.
 
 What failed on the way
 ----------------------
@@ -337,33 +503,10 @@ What failed on the way
 - A broken copy of the new logic (the re-arm item injected while the paused
   fragment is open) passed every run until the bench got a check for it, and
   a time-out case named a stream that does not exist.
+- On the frozen outline's first layout, hold was +0.2 ps at SHIFT FF on a
+  path from the APB tree to the core tree, which the layout tool's timer read
+  at +9.1 ps, so the SHIFT round left it (Hold across trees in SHIFT).
 
-Not done in this record: the recording and release runs of the frozen
-outline's layout, its hand-off views and their checks, and the sign-off
-slack and clock figures of that layout.
-
-The frozen outline
-------------------
-
-A development build of ``4a9114d`` (synthesis and every layout stage at 12
-threads) was checked with ``--only`` runs of the sign-off command and the own
-clock report. Its LEF's 1,213 pin blocks equal release 1.2's
-(``make handoff-lef-pins``), and sign-off's slack (66 of 66), electrical,
-placement and size checks passed (``runs/r11_signoff_excerpts.txt`` holds the verdict lines of this
-build and of the recording run):
-
-==========================================  =============  ===========
-Figure                                      ``434e251``    ``4a9114d``
-==========================================  =============  ===========
-FULL SS setup (east input)                  +0.8           +5.7
-Worst hold                                  +4.3 (SHIFT)   +0.2 (SHIFT)
-HALF FF hold                                +4.6           +2.8
-East output setup from the pin (FULL)       +13.9          +13.0
-Core skew, FULL (own clock report)          65.6           72.3
-East registers' least margin (own report)   +15.3          +18.2
-==========================================  =============  ===========
-
-The worst hold is ``u_regs.cmd_wdata_q[3]`` to ``u_regs.u_core.timeout[3]``
-in SHIFT at FF, a register-unit path, and it has not been worked on. The
-recording and release runs of this layout, and its hand-off views, are the
-next step.
+Not done in this record: the release run's verdict (above), and any
+change for the east input chain and the east output margin (Margins against
+release 1.2).

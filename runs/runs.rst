@@ -33,6 +33,7 @@ r11  85ee196  routed, slack pass      +4.7      n/a       n/a        0    +2.3  
 r11  ea54a89  routed, slack 1 fail    +10.9     n/a       n/a        n/a  -0.7   none      n/a   n/a          n/a          see record
 r11  434e251  recording, goals fail   +0.8      +324.9    +389.9     0    +4.3   none      0     81,595       15,149       7,609
 r11  4a9114d  routed, slack pass      +5.7      +329.4    +388.3     0    +0.2   none      n/a   n/a          n/a          see record
+r11  fa02ab2  recording, PASS         +5.7      +329.4    +388.3     0    +2.8   none      0     81,258       15,104       7,527
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
@@ -63,7 +64,10 @@ passed), and the tree without a skew bound with the spares in place (one
 east input 0.7 ps short of hold in HALF). The recording run on ``434e251``
 passed 27 checks and failed the die-area goal, because the floorplan sized
 the outline again from the new netlist; ``12cd6db`` and ``4a9114d`` freeze
-the outline and the scan pins at release 1.2's. The last row is a
-development build of the frozen outline, timed by an ``--only`` run; the
-sign-off command's verdict lines of the recording run and of that build
-are in ``runs/r11_signoff_excerpts.txt``.
+the outline and the scan pins at release 1.2's. The row of ``4a9114d`` is a
+development build of the frozen outline, timed by an ``--only`` run. The
+recording run on ``fa02ab2``, whose SHIFT hold round gives the registers
+captured from another tree a larger hold uncertainty, passed every check,
+and its rows in ``runs/signoff.csv`` are committed in ``09f53c8``. The
+sign-off command's verdict lines of these runs are in
+``runs/r11_signoff_excerpts.txt``.

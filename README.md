@@ -11,22 +11,14 @@ and 10G links), plus SHIFT for scan.
 
 ![Routed layout of release 2.0, spare cells marked](runs/pictures/r11_spares.png)
 
-**Status: release 2.0 is not signed off yet; release 1.2 (`9f54626`) is the
-last signed-off release.** Release 2.0's RTL is frozen at `0e5cd08` (release
-1.2's idle flush in the source and review case 34 fixed at its cause), its
-testbench, review, spare cells and flow have landed, and its recording run on
-a clean checkout of `434e251` gave SIGNOFF FAIL with 27 checks passed and one
-failed: the die-area goal (40,819 um2 against at most 40,469 um2), because the
-floorplan sized the outline again from the new netlist's area and every pin
-moved with it. Every other check passed, slack 66 of 66 among them (record
-r11). `12cd6db` and `4a9114d` freeze the outline at release 1.0's size and
-the scan pins at release 1.2's places; the layout that they give is checked below
-(a development build of `4a9114d` passed sign-off's slack (66 of 66),
-electrical, placement and size checks, with FULL setup +5.7 ps, worst hold
-+0.2 ps (SHIFT FF, `u_regs.cmd_wdata_q[3]` to `u_regs.u_core.timeout[3]`),
-east output setup from the pin +13.0 ps and core skew 72.3 ps, and its LEF's
-1,213 pin blocks equal release 1.2's). The recording and release runs of that layout, and
-its hand-off, are open.
+**Status: release 2.0's recording run passed sign-off (SIGNOFF PASS, 28
+checks passed) on a clean checkout of `fa02ab2`, with every own check
+passing; its release run on `09f53c8`, the commit that holds the recording
+run's rows, is open, so release 1.2 (`9f54626`) is still the last released
+version.** Release 2.0's RTL is frozen at `0e5cd08` (release 1.2's idle flush
+in the source and review case 34 fixed at its cause). Its outline, pins and
+pin order are release 1.2's (the LEF's 1,213 pin blocks equal release 1.2's),
+and it adds 768 spare cells for metal-only ECOs (record r11).
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
 scan, power, the hand-off views and what release 2.0 changes for the top)
@@ -47,38 +39,41 @@ Each release is rebuilt from a clean checkout of its commit with an empty
 ## Targets and results
 
 The figures come from record r11: the sign-off figures from the recording
-run on `434e251` (SIGNOFF FAIL on the die-area goal alone), the other rows
-from the project's own checks in that run, unless the row says otherwise.
-Its layout has the outline sized again from the netlist, which `12cd6db`
-replaces by release 1.2's outline, so the next layout's figures will differ.
-Release 1.2's figures are in record r10.
+run on a clean checkout of `fa02ab2` (SIGNOFF PASS), the other rows from the
+project's own checks in that run, unless the row says otherwise. Release
+1.2's figures are in record r10.
 
-| Target | Limit | Measured (r11, recording run on `434e251`) |
+| Target | Limit | Measured (r11, recording run on `fa02ab2`) |
 |---|---|---|
-| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +0.8 ps (SS, an east input), worst hold +4.3 ps (SHIFT FF) |
-| East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.9 ps (`pcie_cpl_tready`); HALF +329.5 ps |
+| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +5.7 ps (SS, an east input), worst hold +2.8 ps (HALF FF), SHIFT FF hold +4.0 ps |
+| East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.0 ps (`pcie_cpl_tready`); HALF +329.4 ps |
 | Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items |
-| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 65.6 ps core in FULL, 65.5 ps in HALF, 42.6 ps in SHIFT; 14.0 ps detector |
-| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 301.1 ps worst (core, SHIFT) |
-| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | all 395 within; least margin +15.3 ps FULL, +331.8 ps HALF |
-| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | 56.0 ps SS, 47.1 ps TT, 45.7 ps FF |
+| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 72.3 ps core in FULL, 72.2 ps in HALF, 33.7 ps in SHIFT; 21.4 ps detector |
+| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 302.1 ps worst (core, SHIFT) |
+| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | all 395 within; least margin +18.2 ps FULL, +333.0 ps HALF |
+| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | 57.1 ps SS, 53.7 ps TT, 52.3 ps FF |
 | Switch simulation on the routed netlist | no phase under half the faster period, byte-exact rings | pass |
 | Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,461 to 1,506 flops, clocks parked 0 and 1 |
 | Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | pass on both |
-| SLVT share | <= 25% | 6.4% of 81,595 cells |
-| Utilization after placement (floorplan check) | <= 66% | 57.2% with spares, 57.0% without |
+| SLVT share | <= 25% | 6.1% of 81,258 cells |
+| Utilization after placement (floorplan check) | <= 66% | 57.6% with spares, 57.4% without |
 | Spare cells, counted on the final layout | as planned | 52 of 52 islands, 768 cells, 104 spare scan flops (84 core, 16 detector, 4 APB) |
-| Static IR drop per rail | <= 2% | 1.57% worst rail |
-| Power on the workload run (TT) | reported | 108.7 mW |
+| Static IR drop per rail | <= 2% | 1.58% worst rail (VSS), 1.24% VDD |
+| Power on the workload run (TT) | reported | 107.9 mW |
 | DRC, LVS, routing | 0 | 0 violations, 0 router violations, LVS pass |
 | Equivalence, final netlist against synthesis and against the RTL | equal | pass (sign-off's equiv and rtl); the spare flops raised no objection |
-| LEF pins against release 1.2's | equal | **differ** on `434e251` (outline sized again); after `4a9114d`: equal, 1,213 pin blocks (`make handoff-lef-pins` on the development build) |
+| LEF pins against release 1.2's | equal | equal, 1,213 pin blocks (`make handoff-lef-pins` on the development build of `4a9114d`; the hand-off of `fa02ab2`'s layout below) |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
-| Die area (goal of the frozen outline) | <= 40,469 um2 | **40,819 um2 on `434e251`, fail**; 40,467 um2 after `12cd6db` |
-| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 70,410 synthesized (sign-off's count), 81,595 placed with the 768 spares |
-| Bench run time, twelve runs | < 40 s | 10.2 s (sign-off's bench check, 20 of 20, `rtl_simulation_s`, beside other runs) |
+| Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 |
+| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 70,410 synthesized (sign-off's count; 70,420 by the synthesis report), 81,258 placed with the 768 spares |
+| Bench run time, twelve runs | < 40 s | 9.5 s (sign-off's bench check, 20 of 20, `rtl_simulation_s`, beside other runs) |
 | Mutants caught, all modules and control logic | >= 85%, >= 70% | 29 of 30, 20 of 20 |
 | Line and branch coverage | >= 90% | 98.96%, 98.33% |
+
+Margins against release 1.2: hold (+2.8 ps) and core skew (72.3 against
+72.9 ps) are no thinner; FULL setup (+5.7 against +8.1 ps) and east output
+setup (+13.0 against +13.2 ps) are, and record r11 (Margins against release
+1.2) gives why.
 
 The mux combining gates have clock-gating checks in FULL and HALF at SS, TT
 and FF (the AND2 of each functional leg of the core and detector muxes and of
@@ -108,8 +103,10 @@ Closed:
   islands for metal-only ECOs, hold repair from global routing on with one
   process per mode on extracted wires, the routing stage's scripted fixes,
   and a routed, filled layout and GDS.
-- The recording run of record r11 on `434e251` (27 checks passed, the
-  die-area goal failed) and CI on a clean clone of `434e251`.
+- Release 2.0's recording run on a clean checkout of `fa02ab2` (SIGNOFF
+  PASS, 28 checks passed, every own check passed) and CI on a clean clone of
+  `fa02ab2`. The earlier recording run on `434e251` failed the die-area goal
+  alone, because the outline was sized again (record r11).
 - Own checks, each seen to fail on a bad input: floorplan and spare count
   (fails with an island removed), scan shift (clocks parked low and high),
   four-state reset, rate switch on the routed netlist, SLVT share, clock
@@ -121,18 +118,21 @@ Closed:
 
 Open:
 
-- Release 2.0's recording and release runs on the frozen outline
-  (`4a9114d` and later), and the hand-off views of that layout. On
-  `434e251` the hand-off stopped at the LEF pin comparison, since its pins
-  had moved, so its timing views were not written.
-- On the frozen outline's development build, hold is thin: +0.2 ps at SHIFT
-  FF on a register-unit path, against +2.8 ps in release 1.2, and the east
-  outputs have +13.0 ps against +13.2 ps. Neither has been worked on yet.
-- Setup is thin on the east inputs: +0.8 ps at FULL SS on `434e251`, against
-  +8.1 ps in release 1.2. The layout tool's timer reads these chains about
-  20 ps worse at SS and 35 ps better at FF than sign-off, and the chains step
-  by whole delay cells, so the route fixes either trim them below hold in
-  HALF or leave them long (record r11, Hold repair and the route fixes).
+- Release 2.0's release run on a clean checkout of `09f53c8`, which holds
+  the recording run's rows; until it passes, release 1.2 is the last
+  released version.
+- Setup is thinner on the east inputs than in release 1.2: +5.7 ps at FULL
+  SS on one chain (`pcie_cpl_tdata[121]` to `u_wreng.u_cpl.data_q[97]`),
+  against +8.1 ps. That chain keeps +29.0 ps of hold in HALF, so it holds
+  more delay than hold needs, but the layout tool's timer reads it at -4.5 ps
+  of setup and the route fixes hold every east input chain, so no stage
+  trims it (record r11, Margins against release 1.2).
+- East output setup from the pin is +13.0 ps, 0.2 ps under release 1.2's
+  +13.2 ps, on the tree built again; it was not worked on.
+- Hold inside the block is +4.0 ps at SHIFT FF and +6.2 ps at FULL FF on
+  register paths. A top's flat timing can read hold inside a block a few ps
+  worse than the block alone; the integration notes ask the top to time
+  SHIFT and FF hold flat.
 - The flow's timing report and the hold rounds run on the layout tool's
   timer, which disagrees with sign-off on the east inputs as above; the HALF
   round on extracted wires added no cell, though sign-off read an east input
@@ -183,11 +183,10 @@ floorplan, placement with the spare cells, scan stitching and the clock
 tree, the floorplan check (and its run on a damaged copy, which must fail),
 the scan shift simulation and the equivalence check on the tree stage's
 netlist, and the sign-off command's early checks on the placed database.
-On a clean clone of `434e251` with an empty `HOME` it took 27 minutes with
-4 threads, beside the recording run, and on `84e9786` (the frozen outline)
-21 minutes with 6 threads (record r11). A whole sign-off run took
-about 2 hours on 8 threads, most of it in the exceptions audit, which runs
-one thread a mode.
+On a clean clone of `fa02ab2` with an empty `HOME` it took 23 minutes with
+6 threads, beside the recording run (record r11). A whole sign-off run took
+about 2 hours on 8 threads (125 minutes for the recording run on `fa02ab2`),
+most of it in the exceptions audit, which runs one thread a mode.
 
 | Target | What it does |
 |---|---|
