@@ -479,6 +479,35 @@ reasons:
   +18.2 ps at that register, against +19.1 ps in release 1.2. It was not
   worked on.
 
+Hand-off
+--------
+
+``make handoff THREADS=4`` ran in the recording run's build after the run,
+on its layout and its sign-off report (25 minutes). Each view was written
+and checked, and each check was run on its damaged input too, which failed
+as it must. The check lines::
+
+  SUPPLY check pass: 195476 cells, each with VDD and VSS, as many as the DEF places
+  SDC check pass: 6 mode and corner runs within 2 ps of sign-off
+  LEF check pass: 1211 signal pins, VDD 74 shapes on M8 and M9, VSS 75 shapes on M8 and M9, obstructions on M1 M2 M3 M4 M5 M6 M7
+  LEF pins equal release 1.2's: 1213 pin blocks
+  LIBERTY CHECK PASS: 30 groups and 32 clock pins of 6 views, 104 port figures and 64 insertions within 5 ps
+  EAST ARC CHECK PASS: 6 figures of 6 views within their limits
+
+- The GDS is the final stage's, on which sign-off's drc and lvs ran.
+- The SDC views time the layout with the hand-off SPEF as sign-off did: the
+  same worst setup and hold in every mode and corner, but for SHIFT's slow
+  hold, which reads 0.6 ps higher.
+- The six Liberty views were written one corner a session and from the
+  constraints without the driving cell. ``pcie_cpl_tready``'s
+  clock-to-output is 283.2 ps in the FULL slow view (limit 320 ps) and
+  187.4 ps in the FULL fast view, and 287.3 ps in the HALF slow view (limit
+  640 ps). No east input needs hold from the pin: at most -6.2 ps in FULL
+  fast and -2.9 ps in HALF fast (``pcie_cpl_thdr[5]``).
+- A development build of the same commit wrote the same views: every view
+  but the SPEF files is byte-identical, and the SPEF files differ in their
+  date line only.
+
 The release run
 ---------------
 
@@ -509,4 +538,5 @@ What failed on the way
 
 Not done in this record: the release run's verdict (above), and any
 change for the east input chain and the east output margin (Margins against
-release 1.2).
+release 1.2). The hand-off views were not written again from the release
+run's build, whose layout is built from the same commit's flow.

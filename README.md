@@ -62,7 +62,7 @@ project's own checks in that run, unless the row says otherwise. Release
 | Power on the workload run (TT) | reported | 107.9 mW |
 | DRC, LVS, routing | 0 | 0 violations, 0 router violations, LVS pass |
 | Equivalence, final netlist against synthesis and against the RTL | equal | pass (sign-off's equiv and rtl); the spare flops raised no objection |
-| LEF pins against release 1.2's | equal | equal, 1,213 pin blocks (`make handoff-lef-pins` on the development build of `4a9114d`; the hand-off of `fa02ab2`'s layout below) |
+| LEF pins against release 1.2's | equal | equal, 1,213 pin blocks (`make handoff` on the recording run's layout) |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 |
 | Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 70,410 synthesized (sign-off's count; 70,420 by the synthesis report), 81,258 placed with the 768 spares |
@@ -107,6 +107,11 @@ Closed:
   PASS, 28 checks passed, every own check passed) and CI on a clean clone of
   `fa02ab2`. The earlier recording run on `434e251` failed the die-area goal
   alone, because the outline was sized again (record r11).
+- Release 2.0's hand-off on the recording run's layout: GDS, both netlists
+  (supply check), SPEF, SDC per mode (within 2 ps of sign-off), LEF (its
+  pins equal release 1.2's), the six Liberty views (within 5 ps of flat
+  timing) and the east arcs, each check also seen to fail on its damaged
+  input (record r11, Hand-off).
 - Own checks, each seen to fail on a bad input: floorplan and spare count
   (fails with an island removed), scan shift (clocks parked low and high),
   four-state reset, rate switch on the routed netlist, SLVT share, clock
