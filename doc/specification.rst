@@ -629,7 +629,7 @@ the 104 flops made the main tree's placement estimate 10 ps faster, the east
 branch then got no delay buffer, and the routed core skew came to 82 ps.
 The scan stage stitches them into the
 chains like any other scan flop, and the chains stay within their length
-balance (1,461 to 1,497 flops). A fix that uses a spare flop therefore keeps
+balance (1,461 to 1,506 flops in release 2.0's recording run, record r11). A fix that uses a spare flop therefore keeps
 the chains and the tree as they are.
 
 Names
@@ -646,13 +646,14 @@ from 0 within the island, for example ``spare_07_nand2_1`` and
 Utilization
 ~~~~~~~~~~~
 
-The spares take 98 um2, 0.25% of the core of 39,745 um2:
+The spares take 98 um2, 0.25% of the core of 39,591 um2. In release 2.0's
+recording run (record r11) the floorplan and scan check gave:
 
 =========================  =============  ================
 Cells and macros           With spares    Without spares
 =========================  =============  ================
-Clock tree stage           57.2%          57.0%
-Final layout               58.0%          57.8%
+Clock tree stage           57.6%          57.4%
+Final layout               58.5%          58.2%
 =========================  =============  ================
 
 The floorplan and scan check counts the spares on the clock tree stage and on

@@ -108,13 +108,14 @@ tie repair and before legalization (``flow/spares.tcl``), ahead of the scan
 stitching and the tree. The specification (Spare cells) gives the mix, grid
 and names. They are:
 
-- 50 islands of 15 cells on a grid of 6 x 8 tiles of 26.4 x 29.5 um west of
+- 50 islands of 15 cells on a grid of 6 x 8 tiles of 26.4 x 29.4 um west of
   the east strip, clear of the macros, their halos and a 12 um strip along
   each stream-buffer bank's pins. The 15 tiles with the most cells hold two
-  islands and 20 tiles one. By the unit with the most cells in its tile, 16
-  islands lie in the stream buffer, 12 in the realigner, 10 in the ingest
-  unit, 5 in the registers, 5 in the block builder and 2 in the write
-  engine. The densest tiles were thus the stream buffer's slot logic and the
+  islands and 20 tiles one. By the unit with the most cells in its tile, on
+  the placement of the recording run on ``fa02ab2``, 16 islands lie in the
+  stream buffer, 12 in the realigner, 8 in the ingest unit, 7 in the block
+  builder, 5 in the registers and 2 in the write engine (on ``434e251``, with
+  tiles of 26.4 x 29.5 um: 16, 12, 10, 5 in the block builder, 5 and 2). The densest tiles were thus the stream buffer's slot logic and the
   realigner, not the block builder, write engine and registers that the plan
   expected.
 - Two groups of nine of the east port's own SLVT cells in the east strip,
