@@ -477,8 +477,8 @@ Open items
 
 - Release 1.0 is commit ``8d73367`` (record r08), release 1.1 is
   ``110ad5d`` (record r09) and release 1.2 is ``9f54626`` (record r10).
-  Release 2.0's RTL is frozen at ``0e5cd08``, and its layout passed its
-  recording run on ``fa02ab2`` (record r11).
+  Release 2.0 is ``09f53c8`` (record r11), with its RTL frozen at
+  ``0e5cd08``.
 - The two SPEF views carry the same extraction, and the SDC views name a
   reference register for the west, south and SHIFT budgets instead of a
   value.

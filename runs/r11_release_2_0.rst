@@ -513,8 +513,19 @@ The release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
-``09f53c8``, which holds the recording run's rows, was started after the
-recording run and had not finished when this text was committed.
+``09f53c8``, which holds the recording run's rows, with an empty ``build/``.
+Its final DEF and routed netlist are byte-identical to the recording run's.
+The sign-off command took 99 minutes and the whole run 114; every own check
+passed again::
+
+  PASS  slack        66 of 66 items passed, 806 s
+  PASS  clocks       21 of 21 items passed, 5906 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dundalk_dma: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Release 2.0 is commit ``09f53c8``.
 
 What failed on the way
 ----------------------
@@ -537,7 +548,7 @@ What failed on the way
   path from the APB tree to the core tree, which the layout tool's timer read
   at +9.1 ps, so the SHIFT round left it (Hold across trees in SHIFT).
 
-Not done in this record: the release run's verdict (above), and any
-change for the east input chain and the east output margin (Margins against
-release 1.2). The hand-off views were not written again from the release
-run's build, whose layout is built from the same commit's flow.
+Not done in this record: any change for the east input chain and the east
+output margin (Margins against release 1.2). The hand-off views were not
+written again from the release run's build, whose final DEF and netlist are
+byte-identical to the recording run's.

@@ -34,10 +34,11 @@ r11  ea54a89  routed, slack 1 fail    +10.9     n/a       n/a        n/a  -0.7  
 r11  434e251  recording, goals fail   +0.8      +324.9    +389.9     0    +4.3   none      0     81,595       15,149       7,609
 r11  4a9114d  routed, slack pass      +5.7      +329.4    +388.3     0    +0.2   none      n/a   n/a          n/a          see record
 r11  fa02ab2  recording, PASS         +5.7      +329.4    +388.3     0    +2.8   none      0     81,258       15,104       7,527
+r11  09f53c8  release run, PASS       +5.7      +329.4    +388.3     0    +2.8   none      0     81,258       15,104       7,527
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
-check for r04 and r07 to r10. r09 ran against the limits that time the east
+check for r04, r07 to r10 and r11's recording and release runs. r09 ran against the limits that time the east
 port from the clock pins; its first recording run (``9850f96``) stopped in
 the clocks check on the offset list's names, with every other check passed,
 and the recording run on ``110ad5d`` passed, on the same layout. Slack of
@@ -68,6 +69,7 @@ the outline and the scan pins at release 1.2's. The row of ``4a9114d`` is a
 development build of the frozen outline, timed by an ``--only`` run. The
 recording run on ``fa02ab2``, whose SHIFT hold round gives the registers
 captured from another tree a larger hold uncertainty, passed every check,
-and its rows in ``runs/signoff.csv`` are committed in ``09f53c8``. The
+and its rows in ``runs/signoff.csv`` are committed in ``09f53c8``, whose
+release run passed on the same layout; ``09f53c8`` is release 2.0. The
 sign-off command's verdict lines of these runs are in
 ``runs/r11_signoff_excerpts.txt``.

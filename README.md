@@ -11,14 +11,16 @@ and 10G links), plus SHIFT for scan.
 
 ![Routed layout of release 2.0, spare cells marked](runs/pictures/r11_spares.png)
 
-**Status: release 2.0's recording run passed sign-off (SIGNOFF PASS, 28
-checks passed) on a clean checkout of `fa02ab2`, with every own check
-passing; its release run on `09f53c8`, the commit that holds the recording
-run's rows, is open, so release 1.2 (`9f54626`) is still the last released
-version.** Release 2.0's RTL is frozen at `0e5cd08` (release 1.2's idle flush
-in the source and review case 34 fixed at its cause). Its outline, pins and
-pin order are release 1.2's (the LEF's 1,213 pin blocks equal release 1.2's),
-and it adds 768 spare cells for metal-only ECOs (record r11).
+**Status: release 2.0 (`09f53c8`) is signed off.** Its release run on a
+clean checkout of `09f53c8` gave SIGNOFF PASS (29 checks passed, the record
+check among them), with every own check passing, on the same layout as its
+recording run on `fa02ab2` (SIGNOFF PASS, 28 checks). Its hand-off views are
+built and checked. Release 2.0's RTL is frozen at `0e5cd08` (release 1.2's
+idle flush in the source and review case 34 fixed at its cause). Its outline,
+pins and pin order are release 1.2's (the LEF's 1,213 pin blocks equal
+release 1.2's), and it adds 768 spare cells for metal-only ECOs (record
+r11). FULL setup (+5.7 ps) and east output setup (+13.0 ps) are thinner than
+release 1.2's; the Open list and record r11 say why.
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
 scan, power, the hand-off views and what release 2.0 changes for the top)
@@ -28,7 +30,7 @@ are the Dundalk-DMA integration notes in `doc/`.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
-| 2.0 | not yet released; RTL frozen at `0e5cd08` | New base: release 1.2's function in the RTL, case 34 fixed, spare cells, layout built again (record r11) | `make signoff` at this commit |
+| 2.0 | `09f53c8` (RTL frozen at `0e5cd08`) | New base: release 1.2's function in the RTL, case 34 fixed, spare cells, layout built again (record r11) | `git checkout 09f53c8`, then `make signoff`; later commits change only documents and records |
 | 1.2 | `9f54626` | Idle flush as a functional ECO on release 1.1's layout (record r10) | `git checkout 9f54626`, then `make signoff` (builds release 1.1's layout, applies the ECO) |
 | 1.1 | `110ad5d` | East port budgets from the clock pins (record r09) | `git checkout 110ad5d`, then `make signoff` |
 | 1.0 | `8d73367` | First release (records r07 and r08) | `git checkout 8d73367`, then `make signoff` |
@@ -104,7 +106,9 @@ Closed:
   process per mode on extracted wires, the routing stage's scripted fixes,
   and a routed, filled layout and GDS.
 - Release 2.0's recording run on a clean checkout of `fa02ab2` (SIGNOFF
-  PASS, 28 checks passed, every own check passed) and CI on a clean clone of
+  PASS, 28 checks passed, every own check passed), its release run on a clean
+  checkout of `09f53c8` (SIGNOFF PASS, 29 checks passed, every own check
+  passed, the same final DEF and netlist) and CI on a clean clone of
   `fa02ab2`. The earlier recording run on `434e251` failed the die-area goal
   alone, because the outline was sized again (record r11).
 - Release 2.0's hand-off on the recording run's layout: GDS, both netlists
@@ -123,9 +127,6 @@ Closed:
 
 Open:
 
-- Release 2.0's release run on a clean checkout of `09f53c8`, which holds
-  the recording run's rows; until it passes, release 1.2 is the last
-  released version.
 - Setup is thinner on the east inputs than in release 1.2: +5.7 ps at FULL
   SS on one chain (`pcie_cpl_tdata[121]` to `u_wreng.u_cpl.data_q[97]`),
   against +8.1 ps. That chain keeps +29.0 ps of hold in HALF, so it holds
