@@ -97,7 +97,7 @@ $(LAYOUT_DIR)/%.odb:
 # stage before it. The HALF round writes 5_route, which the route fixes read.
 define hold_round
 $(LAYOUT_DIR)/$(3).sum: FORCE
-	$$(call sums,$$(LAYOUT_COMMON) flow/hold.tcl,LIBRARIES PLACEMENT ROUTING,ROUND_MODE=$(1))
+	$$(call sums,$$(LAYOUT_COMMON) flow/hold.tcl flow/lib/scan.tcl,LIBRARIES PLACEMENT ROUTING,ROUND_MODE=$(1))
 
 $(LAYOUT_DIR)/$(3).odb: $(LAYOUT_DIR)/$(3).sum $(LAYOUT_DIR)/$(2).odb
 	ROUND_MODE=$(1) ROUND_INPUT=$(2) ROUND_OUTPUT=$(3) \

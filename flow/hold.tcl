@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/lib/scan.tcl
 set mode $::env(ROUND_MODE)
 set input $::env(ROUND_INPUT)
 set output $::env(ROUND_OUTPUT)
@@ -33,77 +34,35 @@ foreach corner {slow fast} {
 # the port. Sign-off reads the core tree's scan leg up to 8 ps later than the
 # layout tool does: on the frozen outline's first layout,
 # u_regs.cmd_wdata_q[3] to u_regs.u_core.timeout[3] had 9.1 ps of hold here
-# and 0.2 ps in sign-off, 4.8 ps of it in the core tree's scan gate. A
-# register that such a path captures gets a larger hold uncertainty for this
-# round only, and the layout keeps none of it.
-proc clock_tree_root {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return port
-        }
-        set inst [$driver getInst]
-        if {[regexp {^(u_\w+_clk)\.} [$inst getName] -> root]} {
-            return $root
-        }
-        # Up through the cell's clock input, or its only input.
-        set iterm ""
-        foreach candidate [$inst getITerms] {
-            if {![$candidate isInputSignal]} continue
-            set name [[$candidate getMTerm] getName]
-            if {$iterm eq "" || $name in {CLK A}} {
-                set iterm $candidate
-            }
-        }
-        if {$iterm eq ""} {
-            return ""
-        }
-    }
-    return ""
-}
-
+# and 0.2 ps in sign-off, 4.8 ps of it on the long net from scan_clk's buffer
+# into the core mux's scan gate and in that gate. A register that such a path
+# captures gets a larger hold uncertainty for this round only, and the layout
+# keeps none of it. The trees are those of clock_tree_of.
 proc register_tree {block pin_name} {
     if {![regsub {/[^/]+$} $pin_name {} inst_name]} {
         return ""
     }
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
         return ""
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-        return ""
-    }
-    return [clock_tree_root $clock_pin]
+    return [clock_tree_of $inst]
 }
 
 if {$mode eq "SHIFT"} {
-    set block [ord::get_db_block]
     set window [expr {$shift_extracted_hold_margin + $shift_cross_tree_hold_uncertainty - $shift_hold_uncertainty}]
     set widened [dict create]
     foreach path_end [find_timing_paths -path_delay min -slack_max $window -group_path_count 100000 -endpoint_path_count 8] {
-        set start [get_full_name [get_property $path_end startpoint]]
+        set start_tree [register_tree $block [get_full_name [get_property $path_end startpoint]]]
         set end [get_full_name [get_property $path_end endpoint]]
-        set start_tree [register_tree $block $start]
         set end_tree [register_tree $block $end]
         if {$start_tree eq "" || $end_tree eq "" || $start_tree eq $end_tree} continue
         regsub {/[^/]+$} $end {} end_inst
         dict set widened "$end_inst/CLK" "$start_tree to $end_tree"
     }
-    dict for {clock_pin trees} $widened {
-        set_clock_uncertainty -hold $shift_cross_tree_hold_uncertainty [get_pins $clock_pin]
-    }
     set pairs [dict create]
     dict for {clock_pin trees} $widened {
+        set_clock_uncertainty -hold $shift_cross_tree_hold_uncertainty [get_pins $clock_pin]
         dict incr pairs $trees
     }
     puts "ROUTE SHIFT [dict size $widened] registers captured from another tree hold at $shift_cross_tree_hold_uncertainty ps of uncertainty: $pairs"
