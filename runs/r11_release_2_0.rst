@@ -384,9 +384,12 @@ timer read that path at +9.1 ps on the same layout, and the SHIFT round on
 extracted wires, which repairs ends under 8 ps, left it alone. Both timers put
 the launching register's clock at 150.9 ps; the difference is on the capture
 side, where sign-off has the core tree's scan leg 7.8 ps later (193.7 against
-185.9 ps), 4.8 ps of it in the core mux's scan gate
-(``u_core_clk.u_gate_scan.u_cell``, 34.6 against 29.8 ps, for the same
-load within 0.05 fF).
+185.9 ps), 4.8 ps of it between the output of scan_clk's input buffer
+``scan_clk_u_core_clk_0`` and the output of the core mux's scan gate
+``u_core_clk.u_gate_scan.u_cell`` (34.6 against 29.8 ps). Most of that
+stretch is the buffer's long net: the layout tool gives it 17.1 ps, with a
+slew of 52 ps at the gate's input, and the gate 12.7 ps, so the two timers
+differ mainly in the delay and slew they give that resistive net.
 
 ``fa02ab2`` gives the registers that such a path captures a larger hold
 uncertainty in the SHIFT round only: 16 ps in place of the constraints' 10
@@ -398,6 +401,12 @@ tree from the core tree and 3 by the core tree from the APB tree) and added
 55 cells more than before (1,497 in all). Sign-off's SHIFT FF hold went from
 +0.2 to +4.0 ps, and that path's from +0.2 to +10.1 ps; every other mode and
 corner read the same as before.
+
+After the release, ``524ec78`` takes each register's tree from the scan
+stage's ``clock_tree_of`` in place of a second walk that ``fa02ab2`` had
+written for the round. Its hold rounds, rebuilt on the recording run's
+routed database, widened the same 49 registers and gave a final DEF
+byte-identical to the recording run's; no sign-off run was made on it.
 
 The recording run on ``fa02ab2``
 --------------------------------

@@ -30,7 +30,7 @@ are the Dundalk-DMA integration notes in `doc/`.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
-| 2.0 | `09f53c8` (RTL frozen at `0e5cd08`) | New base: release 1.2's function in the RTL, case 34 fixed, spare cells, layout built again (record r11) | `git checkout 09f53c8`, then `make signoff`; later commits change only documents and records |
+| 2.0 | `09f53c8` (RTL frozen at `0e5cd08`) | New base: release 1.2's function in the RTL, case 34 fixed, spare cells, layout built again (record r11) | `git checkout 09f53c8`, then `make signoff`; later commits change documents and records, and `524ec78` the SHIFT hold round's script with a byte-identical layout (record r11) |
 | 1.2 | `9f54626` | Idle flush as a functional ECO on release 1.1's layout (record r10) | `git checkout 9f54626`, then `make signoff` (builds release 1.1's layout, applies the ECO) |
 | 1.1 | `110ad5d` | East port budgets from the clock pins (record r09) | `git checkout 110ad5d`, then `make signoff` |
 | 1.0 | `8d73367` | First release (records r07 and r08) | `git checkout 8d73367`, then `make signoff` |
@@ -136,7 +136,7 @@ Open:
 - East output setup from the pin is +13.0 ps, 0.2 ps under release 1.2's
   +13.2 ps, on the tree built again; it was not worked on.
 - Hold inside the block is +4.0 ps at SHIFT FF and +6.2 ps at FULL FF on
-  register paths. A top's flat timing can read hold inside a block a few ps
+  register paths (record r11, recording run on `fa02ab2`). A top's flat timing can read hold inside a block a few ps
   worse than the block alone; the integration notes ask the top to time
   SHIFT and FF hold flat.
 - The flow's timing report and the hold rounds run on the layout tool's
