@@ -404,8 +404,9 @@ corner read the same as before.
 
 After the release, ``524ec78`` takes each register's tree from the scan
 stage's ``clock_tree_of`` in place of a second walk that ``fa02ab2`` had
-written for the round. Its hold rounds, rebuilt on the recording run's
-routed database, widened the same 49 registers and gave a final DEF
+written for the round. Its hold rounds, run again from the first routed
+database of a development build whose final DEF equals the recording run's,
+widened the same 49 registers and gave a final DEF
 byte-identical to the recording run's; no sign-off run was made on it.
 
 The recording run on ``fa02ab2``
