@@ -153,8 +153,10 @@ gives it:
 #. Stop the detector traffic at fragment ends. From here until step 6 ends,
    write no ``ENABLE`` and no ``CLEAR_ERROR``.
 #. Wait until every stream that software has re-armed has read
-   ``STATUS.ERROR`` 0 since its last ``CLEAR_ERROR``. Then let the request
-   stream go idle. The ingest FIFO is then empty.
+   ``STATUS.ERROR`` 0 since its last ``CLEAR_ERROR``, or, for a stream that
+   still reads 1, for 32 S (T + 16) core cycles from step 1 with
+   ``pcie_rq_tready`` high (T is ``TIMEOUT``). Then let the request stream go
+   idle. The ingest FIFO is then empty.
 #. Write ``FLUSH`` to every stream whose ``STATUS[0]`` reads 0 and
    ``STATUS[3]`` reads 1. Wait until ``STATUS[3]`` reads 0 and the pointer
    post has arrived for each of them.

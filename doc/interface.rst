@@ -62,9 +62,10 @@ other. A stream has at most one fragment open at a time. Lower lanes carry
 earlier bytes. The set lanes of a beat are contiguous: the first beat may
 start at any lane and runs to lane 31 unless it is also the last, middle
 beats have all lanes set, and the last beat runs from lane 0 to any lane. A
-beat with no lane set carries no byte and is legal. For a beat whose lanes
-are not contiguous, the bytes from the lowest to the highest set lane are
-taken.
+beat with no lane set carries no byte, is legal anywhere in a fragment and
+does not count for the lane rules, so after an empty first beat the next beat
+may start at any lane. For a beat whose lanes are not contiguous, the bytes
+from the lowest to the highest set lane are taken.
 
 The first beat of a fragment carries its header in ``det_tuser``:
 
@@ -133,7 +134,8 @@ Data write       A slot of ring data, 32 to 256 bytes, 32-byte aligned    1 to 8
                  and never across a 256-byte boundary. ``tkeep`` is
                  all ones.
 Pointer post     Memory write of one dword, the stream's new ``WR_PTR``,  1
-                 to ``WPTR_ADDR``. ``tkeep`` is 0x01.
+                 to ``WPTR_ADDR``. ``tkeep`` is 0x01, and data bits
+                 255:32 are 0.
 Descriptor read  Memory read of 32 bytes (length 8) from the stream's     1
                  descriptor table, ``tkeep`` 0, data 0.
 ===============  =======================================================  ======
@@ -146,6 +148,7 @@ Bits        Field        Meaning
 ==========  ===========  ====================================================
 7:0         tag          Tag of the read
 10:8        status       0: successful, any other value: failed
+15:11       (ignored)
 27:16       byte count   32 for a successful completion
 95:28       (ignored)
 ==========  ===========  ====================================================
@@ -188,7 +191,13 @@ bytes an entry, little-endian, with bits 11:0 ignored. The table starts at
 ``DESC_BASE``, 32-byte aligned, and holds at least four entries even for
 rings of one or two pages. The engine reads the table in groups of four
 entries and keeps up to 16 entries of each stream (8 with more than 8
-streams).
+streams). A ring of one or two pages keeps a single group that is read once.
+A ring with fewer groups than the window reads its groups again, in ring
+order, until the window is full, so a ring of four pages reads its one group
+four times at S up to 8 and twice above. A disabled stream keeps its window
+while it has data waiting to be written and drops it once none is left, so it
+reads its groups again for data that it writes later, for example after a
+``FLUSH``.
 
 Ring positions are free-running 32-bit byte counts. Byte p of the stream's
 data lies at ring offset p mod (4096 x 2^n). The block publishes
@@ -249,8 +258,9 @@ At the first beat of a fragment of stream s, in this order:
    admitted is published.
 
 A fragment whose length field is 0 or above 4,032 is dropped whole at its
-first beat and counted in ``LENERR_COUNT`` and ``ERR_STATUS[s]``, before the
-closing rules, so it closes no block.
+first beat, after rule 1 and before the closing rules, and counted in
+``LENERR_COUNT`` and ``ERR_STATUS[s]``, so it closes no block. A fragment that
+rule 1 drops is counted in ``DROP_COUNT`` only, whatever its length field.
 
 A fragment whose bytes disagree with its declared length is cut at the
 declared length (surplus bytes are discarded) or filled with zero bytes up
@@ -294,8 +304,12 @@ block closes at once, or at the end of the open fragment if one is open, with
 its padding, table beat, trailer beat and pointer post.
 
 The request is therefore raised 256 N + 1 to 256 (N + 1) core cycles after
-the cycle of the stream's last beat, once per idle spell, and the block's
-closing beats follow a few cycles later. In HALF the core clock runs at
+the cycle of the stream's last beat, once per idle spell. With
+``pcie_rq_tready`` high and no data of any stream waiting, the pointer post
+leaves at most 30 core cycles after the request, and 10 core cycles later for
+each other stream whose request was raised in the same tick. With a fragment
+open, the same holds from the cycle in which the block builder takes its last
+beat. In HALF the core clock runs at
 500 MHz, so the window is twice as long in time as in FULL. A fragment that
 pauses for longer than the window does not hold the FIFO. The request only
 arms the close for the fragment's end, and beats of every stream go on being
@@ -312,7 +326,8 @@ the data, each block costs a table beat, a trailer beat, up to one beat of
 padding and a pointer post, and each group of four descriptors a read
 request. The specification tabulates the resulting sustained detector input
 rate for each fragment size in FULL and HALF. A fragment of any size is
-taken at up to one beat a detector cycle while the FIFO has room.
+taken at up to one beat a detector cycle while the FIFO has room. The rates
+hold while every completion returns within 500 core cycles of its read.
 
 Registers
 ---------
@@ -330,7 +345,11 @@ Offset   Name          Type   Fields
 0x00C    TIMEOUT       RW     [15:0] descriptor read time-out T in units of 16 core
                               cycles, reset value 256; 0 means 65,536. A read
                               times out between 16 T and 32 T core cycles after
-                              it is sent
+                              it is sent. It may be written at any time and
+                              applies at once: a read sent before the write
+                              times out between 16 (T - 1) and
+                              16 (T + max(T, T')) core cycles after it was sent,
+                              with T the new and T' the old value
 0x010    EVT_STATUS    W1C    [s] stream s published a block
 0x014    EVT_ENABLE    RW     [s] enables ``EVT_STATUS[s]`` onto ``irq[0]``
 0x018    ERR_STATUS    W1C    [s] stream s dropped a fragment, saw a length error
@@ -341,8 +360,8 @@ Offset   Name          Type   Fields
 0x020    BADTID_COUNT  RO     [15:0] dropped fragments with a bad stream number,
                               saturating; any write clears it
 0x028    IDLE_FLUSH    RW     [7:0] N, idle time in ticks of 256 core cycles, reset
-                              value 0; 0 turns the idle flush off. Bits 31:8 read
-                              0. Written only while every stream is disabled.
+                              value 0; 0 turns the idle flush off. Written only
+                              while every stream is disabled.
                               Not in release 1.1
 =======  ============  =====  ======================================================
 
@@ -354,11 +373,11 @@ Offset   Name          Type   Fields
 0x00     CTRL          RW     [0] ENABLE; [1] FLUSH (write 1, reads 0);
                               [2] CLEAR_ERROR (write 1, reads 0)
 0x04     RING_LOG2     RW     [3:0] n, ring of 2^n pages (values above 12 read 12)
-0x08     DESC_BASE_LO  RW     [31:5] descriptor table address, bits 4:0 read 0
+0x08     DESC_BASE_LO  RW     [31:5] descriptor table address
 0x0C     DESC_BASE_HI  RW     [31:0]
-0x10     WPTR_ADDR_LO  RW     [31:2] pointer post address, bits 1:0 read 0
+0x10     WPTR_ADDR_LO  RW     [31:2] pointer post address
 0x14     WPTR_ADDR_HI  RW     [31:0]
-0x18     RD_PTR        RW     [31:5] software's read position, bits 4:0 read 0
+0x18     RD_PTR        RW     [31:5] software's read position
 0x1C     WR_PTR        RO     [31:0] published write position
 0x20     STATUS        RO     [0] ERROR; [2:1] cause (1: failed completion,
                               2: time-out); [3] a block is open
@@ -367,7 +386,8 @@ Offset   Name          Type   Fields
                               a write clears it
 =======  ============  =====  ======================================================
 
-All registers are reset by ``pcie_rst_n``. ``apb_rst_n`` alone resets only the
+Bits that no field names read 0, and writes to them are ignored. All
+registers are reset by ``pcie_rst_n``. ``apb_rst_n`` alone resets only the
 APB interface, ``EVT_STATUS``, ``EVT_ENABLE``, ``ERR_STATUS`` and
 ``ERR_ENABLE``.
 
@@ -396,9 +416,12 @@ Completion for a tag that timed out                Discarded without setting
                                                    ``ERR_STATUS.CPL``; the tag stays unused
                                                    until its completion has arrived or
                                                    ``pcie_rst_n`` is asserted
-Completion for a stream that is in error, or for   Discarded without setting
-a read sent before the stream was disabled or      ``ERR_STATUS.CPL``
-re-armed
+Completion for a stream that is in error, for a    Discarded without setting
+read sent before the stream was re-armed, or for   ``ERR_STATUS.CPL``. While a disabled
+a read of a disabled stream that has no data left  stream still has data to write, its
+to write                                           completions are taken as for an enabled
+                                                   stream, and a failed one puts it in
+                                                   error
 Write to a read-only register                      No effect, no ``apb_pslverr``
 Write of CTRL with CLEAR_ERROR and ENABLE both 1   Refused with ``apb_pslverr`` when ENABLE
                                                    was 1 before. Otherwise the stream is
@@ -446,11 +469,14 @@ post left it. A read that is never answered keeps its tag until
 fetches no descriptor until the next ``pcie_rst_n``.
 
 No beat that reaches the block builder after the error entry is written into
-the ring. A data write or pointer post of the stream whose first beat leaves
-by the cycle after the error entry still completes. The write lies past
-``WR_PTR`` and is never published, like the slots sent before the error, and
-the post publishes its own block, which was closed before the error. No
-other data write or post of the stream is sent until the re-arm has ended.
+the ring. The error entry of a failed completion is the core cycle after the
+one in which its beat is taken at the port, and that of a time-out is the
+cycle of the expiry. A data write or pointer post of the stream whose first
+beat leaves the block at most three core cycles after the error entry still
+completes, and no later one is sent until the re-arm has ended. The write
+lies past ``WR_PTR`` and is never published, like the slots sent before the
+error, and the post publishes its own block, which was closed before the
+error.
 
 Software re-arms the stream by clearing ``ENABLE``, writing ``CLEAR_ERROR``
 and setting ``ENABLE`` again, and it can write ``ENABLE`` right after
@@ -460,6 +486,8 @@ a stream that is not in error. From the write until the re-arm ends,
 that was not in error. The re-arm ends once the stream's open block has been
 discarded. If a fragment of the stream is open, that happens at its end (its
 last beat, or ``det_rst_n``), and otherwise within a few core cycles. A
+fragment whose first beat was dropped does not hold the re-arm, and its
+remaining beats are dropped. A
 fragment that the aggregator never ends therefore holds ``STATUS.ERROR`` at 1
 until ``det_rst_n``. Until the re-arm ends the stream behaves as in error,
 whatever the order of ``CLEAR_ERROR``, ``ENABLE``, ``FLUSH``, the idle timer,
@@ -519,9 +547,12 @@ apb_rst_n      Resets the APB interface and the interrupt state only. The
 
 The parts on ``IDLE_FLUSH`` and the idle timer do not apply to release 1.1.
 
-A port accepts no transfer while the logic behind it is in reset. After a
-reset ends, the first access (a detector beat, an APB access or a
-completion) is taken normally.
+A port accepts no transfer while the logic behind it is in reset. An APB
+access that is in flight when ``pcie_rst_n`` or ``apb_rst_n`` is asserted,
+or that starts while either is asserted, is held with ``apb_pready`` low and
+completes after the reset, and a write then takes effect. After a reset
+ends, the first access (a detector beat, an APB access or a completion) is
+taken normally.
 
 The rate is changed by writing ``RATE.HALF`` with detector traffic stopped,
 the request stream idle, no block open in a stream that is not in error, and
@@ -535,8 +566,11 @@ on its own, so it must not start during a rate change. Before it writes
 
 #. stops the detector traffic at fragment ends,
 #. waits until every stream that it has re-armed has read ``STATUS.ERROR``
-   0 since its last ``CLEAR_ERROR``, then lets the request stream go idle,
-   after which the ingest FIFO is empty,
+   0 since its last ``CLEAR_ERROR`` or, for a stream that still reads 1,
+   until 32 S (T + 16) core cycles have passed since step 1 with
+   ``pcie_rq_tready`` high, T being the ``TIMEOUT`` value, after which every
+   pending re-arm has ended. It then lets the request stream go idle, after
+   which the ingest FIFO is empty,
 #. writes ``FLUSH`` to every stream whose ``STATUS[0]`` reads 0 and
    ``STATUS[3]`` reads 1,
 #. waits until ``STATUS[3]`` reads 0 and the pointer post has arrived for

@@ -195,8 +195,11 @@ request fetches a group of four descriptors (32 bytes), and the window is a
 ring of groups from the group of the page being sent onwards. When the head
 slot's page moves into the next group, the old group is retired, and it is
 fetched again for the pages one window further on. A ring of one or two pages
-keeps a single group that is read once. Per group the engine keeps a filled
-bit, and per tag a busy, sent, stale and age bit and the group it fills.
+keeps a single group that is read once. A ring with fewer groups than the
+window reads its groups again, in ring order, until the window is full. A
+disabled stream keeps its window while it has data waiting to be written and
+clears it once none is left. Per group the engine keeps a filled bit, and per
+tag a busy, sent, stale and age bit and the group it fills.
 
 The engine picks one request per cycle with a round-robin arbiter over the
 streams. A stream in error asks to drain its head slot, otherwise a stream asks
@@ -271,13 +274,13 @@ Registers
 ~~~~~~~~~
 
 The register file is an APB3 slave on the APB clock. Configuration
-(``RING_LOG2``, ``DESC_BASE``, ``WPTR_ADDR``, ``TIMEOUT``, ``ENABLE``,
-``RATE`` and, since release 1.2, ``IDLE_FLUSH``) lives in APB flops and
-reaches the core as static values, since it changes only while the stream is
-disabled. ``IDLE_FLUSH`` serves every stream, so it changes only while every
-stream is disabled. ``ENABLE`` and ``RATE`` cross through two-flop
-synchronizers. Commands and reads of core values (``RD_PTR``,
-``FLUSH``, ``CLEAR_ERROR``, counter clears, ``WR_PTR``, ``STATUS``, counters)
+(``RING_LOG2``, ``DESC_BASE``, ``WPTR_ADDR``, ``ENABLE``, ``RATE`` and,
+since release 1.2, ``IDLE_FLUSH``) lives in APB flops and reaches the core as
+static values, since it changes only while the stream is disabled.
+``IDLE_FLUSH`` serves every stream, so it changes only while every stream is
+disabled. ``ENABLE`` and ``RATE`` cross through two-flop synchronizers.
+Commands and reads of core values (``TIMEOUT``, ``RD_PTR``, ``FLUSH``,
+``CLEAR_ERROR``, counter clears, ``WR_PTR``, ``STATUS``, counters)
 cross as a four-phase request and acknowledge handshake with the data held
 stable, and ``apb_pready`` stays low until the acknowledge returns. The core
 part of the register file (``u_regs.u_core``) holds the counters and the
@@ -924,6 +927,18 @@ headroom in FULL and 30% in HALF (both for 32-byte fragments), so the stream
 buffer does not fill in steady traffic. A fragment that starts at another lane may
 take one more west beat, which lowers its rate on the west side only.
 
+The rates assume that the descriptor window stays ahead of the sender, which
+holds while every completion returns within 500 core cycles of its read. The
+tightest case is S above 8, with a window of two groups. A group's read is
+sent when the head page moves into the next group and must return before the
+head has finished that group's four pages, which takes 4 x 126 west beats at
+full rate: 645 core cycles in FULL and 782 in HALF. About 15 cycles from the
+completion to the filled bit, the pick and the header come off that. With one
+stream of 4,032-byte fragments at full rate and S = 12, the west port did not
+stall with completions after 630 core cycles in FULL and 770 in HALF, and
+stalled 37% of the time after 1,000. At S = 6, 9 and 12 it did not stall at
+500 in either mode.
+
 Idle flush
 ----------
 
@@ -1045,6 +1060,19 @@ design review, case 35). A stream in error needs no flush, since its timer is
 off until its re-arm has ended. The interface note gives
 the procedure (Resets and rate changes).
 
+Its step 2 waits for every pending re-arm, since a re-armed stream sends its
+descriptor reads as soon as the re-arm ends. A re-arm ends once its paused
+fragment's end has passed the ingest FIFO, and the FIFO can be held behind
+other streams' beats that wait for stream-buffer slots. Those slots drain
+once their streams' reads complete, or time out and drain them in error.
+Every read that is in the way times out within 32 T core cycles, and the
+drain of the FIFO (64 beats) and of the slot pool (32 slots of up to 8 beats)
+takes under 512 more. A re-arm that ends can send fresh reads that hold the
+next one in the same way, so at most S such waits follow each other, and
+step 2 bounds the wait at 32 S (T + 16) core cycles. With T = 64 a single
+wait took 1,336 core cycles from the stop (90 of them after the time-out) and
+two chained waits 2,858, both within the bound.
+
 ECO
 ~~~
 
@@ -1083,6 +1111,8 @@ these:
    item discards the open block, sets P to ``WR_PTR`` and loads the block
    number from the engine's post count. An item that finds a fragment open
    waits for its end, which comes with its last beat or with ``det_rst_n``.
+   A fragment whose first beat was dropped is not open, and its remaining
+   beats are dropped.
 #. The discard passes the realigner, which clears the stream's residue, and
    reaches the stream buffer, which closes the stream's open slot.
 #. The engine ends the re-arm once the discard has reached the stream buffer,
