@@ -49,8 +49,9 @@ foreach gate [get_cells -filter "ref_name =~ AND2x*_ASAP7_75t_SL" {u_core_clk.* 
 # INSERTION AND SKEW
 # Late arrivals at the slow corner, from the clock pin through the mux and the
 # tree, with the 5% late derate of the constraints on every cell and wire.
-# Insertion is the latest of them over a domain's registers and macros, and
-# skew is their spread over its registers. The difference between an early
+# Insertion is the latest of them over a domain's sinks, registers and macro
+# clock pins alike, and skew is their spread over the same sinks. The macros'
+# own spread is printed beside it. The difference between an early
 # and a late derate on two branches is on-chip variation, which sign-off's
 # slack times on every path with the common path credited.
 set block [ord::get_db_block]
@@ -67,7 +68,7 @@ foreach {domain clock} [dict get $domain_clocks $mode] {
         lappend sinks {*}[tree_sinks $east_root]
     }
     set arrivals {}
-    set macro_latest 0.0
+    set macro_arrivals {}
     set missing 0
     foreach name $sinks {
         set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -75,10 +76,9 @@ foreach {domain clock} [dict get $domain_clocks $mode] {
             incr missing
             continue
         }
+        lappend arrivals $arrival
         if {[[[$block findInst [file dirname $name]] getMaster] isBlock]} {
-            set macro_latest [expr {max($macro_latest, $arrival)}]
-        } else {
-            lappend arrivals $arrival
+            lappend macro_arrivals $arrival
         }
     }
     if {![llength $arrivals] || $missing} {
@@ -91,7 +91,12 @@ foreach {domain clock} [dict get $domain_clocks $mode] {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set skew [expr {$latest - $earliest}]
     set verdict met
-    if {max($latest, $macro_latest) > $insertion_limit} {
+    set macros "no macros"
+    if {[llength $macro_arrivals]} {
+        set macros [format "macros %2d min %5.1f max %5.1f" [llength $macro_arrivals] \
+            [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+    }
+    if {$latest > $insertion_limit} {
         set verdict "insertion over $insertion_limit"
         set status 1
     }
@@ -99,8 +104,8 @@ foreach {domain clock} [dict get $domain_clocks $mode] {
         set verdict "skew over [dict get $skew_limit $domain]"
         set status 1
     }
-    puts [format "CLOCK %-5s %-4s %-13s sinks %5d  root %5.1f  insertion min %5.1f mean %5.1f max %5.1f  skew %5.1f  %s" \
-        $mode $domain $clock [llength $arrivals] $root_arrival $earliest $mean $latest $skew $verdict]
+    puts [format "CLOCK %-5s %-4s %-13s sinks %5d  root %5.1f  insertion min %5.1f mean %5.1f max %5.1f  %s  skew %5.1f  %s" \
+        $mode $domain $clock [llength $arrivals] $root_arrival $earliest $mean $latest $macros $skew $verdict]
 }
 
 # EAST PORT REGISTERS
