@@ -52,6 +52,7 @@ module dundalk_block
   // STREAM CONFIGURATION AND EVENTS
   input  logic [NUM_STREAMS-1:0]        stream_enable,
   input  logic [NUM_STREAMS-1:0]        stream_err,
+  input  logic [NUM_STREAMS-1:0]        stream_lost,
   input  logic [NUM_STREAMS-1:0]        flush_req,
   input  logic [7:0]                    idle_limit,
   input  logic [NUM_STREAMS-1:0]        rearm_req,
@@ -151,6 +152,7 @@ module dundalk_block
     .ing_det_rst(ing_det_rst),
     .stream_enable(stream_enable),
     .stream_err(stream_err),
+    .stream_lost(stream_lost),
     .flush_req(flush_any),
     .rearm_req(rearm_req),
     .rd_ptr(rd_ptr),

@@ -26,6 +26,7 @@ module dundalk_block_front
   // STREAM CONFIGURATION AND EVENTS
   input  logic [NUM_STREAMS-1:0]        stream_enable,
   input  logic [NUM_STREAMS-1:0]        stream_err,
+  input  logic [NUM_STREAMS-1:0]        stream_lost,      // no descriptor can be read
   input  logic [NUM_STREAMS-1:0]        flush_req,
   input  logic [NUM_STREAMS-1:0]        rearm_req,
   input  logic [NUM_STREAMS-1:0][31:5]  rd_ptr,
@@ -425,7 +426,7 @@ module dundalk_block_front
     ing_ring = '0;
     for (int s = 0; s < S; s++) begin
       if (ing_tid == SW'(s)) begin
-        ing_allowed = stream_enable[s] && !stream_err[s];
+        ing_allowed = stream_enable[s] && !stream_err[s] && !stream_lost[s];
         ing_rd = rd_ptr[s];
         ing_ring = ring_log2[s] > RING_LOG2_MAX ? RING_LOG2_MAX : ring_log2[s];
       end

@@ -152,6 +152,7 @@ module dundalk_dma
   logic [S-1:0][31:0]   wr_ptr;
   logic [S-1:0][15:0]   block_number;
   logic [S-1:0]         stream_err;
+  logic [S-1:0]         stream_lost;
   logic [S-1:0][1:0]    err_cause;
   logic [S-1:0]         block_open;
   logic [S-1:0]         evt_pulse;
@@ -277,6 +278,7 @@ module dundalk_dma
     .tb_data(tb_data),
     .stream_enable(stream_enable),
     .stream_err(stream_err),
+    .stream_lost(stream_lost),
     .flush_req(flush_req),
     .idle_limit(idle_limit),
     .rearm_req(rearm_req),
@@ -402,6 +404,7 @@ module dundalk_dma
     .wr_ptr(wr_ptr),
     .block_number(block_number),
     .stream_err(stream_err),
+    .stream_lost(stream_lost),
     .err_cause(err_cause),
     .evt_pulse(evt_pulse),
     .err_pulse(err_pulse),

@@ -34,6 +34,7 @@ module dundalk_wreng
   output logic [NUM_STREAMS-1:0][31:0]  wr_ptr,
   output logic [NUM_STREAMS-1:0][15:0]  block_number,   // next block of each stream
   output logic [NUM_STREAMS-1:0]        stream_err,
+  output logic [NUM_STREAMS-1:0]        stream_lost,    // no tag left for a descriptor read
   output logic [NUM_STREAMS-1:0][1:0]   err_cause,
   output logic [NUM_STREAMS-1:0]        evt_pulse,
   output logic [NUM_STREAMS-1:0]        err_pulse,
@@ -239,6 +240,7 @@ module dundalk_wreng
       .check_group  (hold_valid ? hold_group : accept_group),
       .fill_abort   (fill_abort[s]),
       .busy         (busy[s]),
+      .tags_lost    (stream_lost[s]),
       .cause        (err_cause[s]),
       .err_pulse    (err_pulse[s]),
       .evt_pulse    (evt_pulse[s]),

@@ -50,6 +50,7 @@ module dundalk_wreng_stream
 
   // STATUS
   output logic        busy,          // in error or waiting to re-arm
+  output logic        tags_lost,     // every tag held by a read whose completion is discarded
   output logic [1:0]  cause,
   output logic        err_pulse,
   output logic        evt_pulse,
@@ -284,6 +285,9 @@ module dundalk_wreng_stream
       end
     end
   end
+
+  // A stream with four stale tags can read no descriptor until a late completion frees one.
+  assign tags_lost = &(tag_busy_q & tag_stale_q);
 
   assign cause = cause_q;
   assign err_pulse = err_pulse_q;
