@@ -63,7 +63,9 @@ module dundalk_block
   output logic [NUM_STREAMS-1:0]        drop_pulse,
   output logic [NUM_STREAMS-1:0]        lenerr_pulse,
   output logic                          badtid_pulse,
-  output logic [NUM_STREAMS-1:0]        block_open
+  output logic [NUM_STREAMS-1:0]        block_open,
+  output logic [NUM_STREAMS-1:0]        front_busy,
+  output logic [NUM_STREAMS-1:0]        close_sent      // a block close leaves the front
 );
 
   // FLUSH REQUESTS
@@ -116,6 +118,7 @@ module dundalk_block
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_beat
     assign beat[s] = ing_valid & ing_ready & (ing_tid == SW'(s));
+    assign close_sent[s] = job_push & (job_stream == SW'(s));
   end
 
   dundalk_block_idle #(
@@ -163,6 +166,7 @@ module dundalk_block
     .lenerr_pulse(lenerr_pulse),
     .badtid_pulse(badtid_pulse),
     .block_open(block_open),
+    .front_busy(front_busy),
     .emit_room(emit_room),
     .item_valid(item_valid),
     .item_stream(item_stream),

@@ -37,6 +37,7 @@ module dundalk_block_front
   output logic [NUM_STREAMS-1:0]        lenerr_pulse,
   output logic                          badtid_pulse,
   output logic [NUM_STREAMS-1:0]        block_open,
+  output logic [NUM_STREAMS-1:0]        front_busy,       // a block or fragment open, or a first beat due
 
   // ITEMS TO THE EMITTER
   input  logic                          emit_room,
@@ -275,6 +276,12 @@ module dundalk_block_front
   for (genvar s = 0; s < S; s++) begin : g_open
     assign frag_open_now[s] = state[s].frag_open;
     assign block_open[s] = state[s].block_open;
+
+    // A first beat taken while the stream was enabled is still admitted, with the ring room
+    // of its stage 1 load.
+    assign front_busy[s] = state[s].block_open || state[s].frag_open
+                         || (f1_valid && f1_kind == ITEM_BEAT && f1_first && f1_allowed && f1_select[s])
+                         || (f2_valid && f2_kind == ITEM_BEAT && f2_first && f2_allowed && f2_select[s]);
   end
 
   // A re-arm waits for the end of the stream's open fragment. A flush goes at once and is

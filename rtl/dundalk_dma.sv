@@ -138,6 +138,8 @@ module dundalk_dma
   logic [255:0]         rd_data;
   logic [S-1:0]         stream_idle;
   logic [S-1:0]         stream_discard;
+  logic [S-1:0]         stream_close;
+  logic [S-1:0]         close_sent;
 
   // Registers and stream state
   logic [S-1:0]         stream_enable;
@@ -153,6 +155,8 @@ module dundalk_dma
   logic [S-1:0][15:0]   block_number;
   logic [S-1:0]         stream_err;
   logic [S-1:0]         stream_lost;
+  logic [S-1:0]         stream_drained;
+  logic [S-1:0]         front_busy;
   logic [S-1:0][1:0]    err_cause;
   logic [S-1:0]         block_open;
   logic [S-1:0]         evt_pulse;
@@ -289,7 +293,9 @@ module dundalk_dma
     .drop_pulse(drop_pulse),
     .lenerr_pulse(lenerr_pulse),
     .badtid_pulse(badtid_pulse),
-    .block_open(block_open)
+    .block_open(block_open),
+    .front_busy(front_busy),
+    .close_sent(close_sent)
   );
 
   dundalk_realign #(
@@ -360,7 +366,8 @@ module dundalk_dma
     .rd_beat(rd_beat),
     .rd_data(rd_data),
     .stream_idle(stream_idle),
-    .stream_discard(stream_discard)
+    .stream_discard(stream_discard),
+    .stream_close(stream_close)
   );
 
   dundalk_wreng #(
@@ -395,6 +402,8 @@ module dundalk_dma
     .rd_data(rd_data),
     .stream_idle(stream_idle),
     .stream_discard(stream_discard),
+    .close_sent(close_sent),
+    .close_landed(stream_close),
     .stream_enable(stream_enable),
     .ring_log2(ring_log2),
     .desc_base(desc_base),
@@ -405,6 +414,7 @@ module dundalk_dma
     .block_number(block_number),
     .stream_err(stream_err),
     .stream_lost(stream_lost),
+    .stream_drained(stream_drained),
     .err_cause(err_cause),
     .evt_pulse(evt_pulse),
     .err_pulse(err_pulse),
@@ -450,6 +460,8 @@ module dundalk_dma
     .stream_err(stream_err),
     .err_cause(err_cause),
     .block_open(block_open),
+    .front_busy(front_busy),
+    .stream_drained(stream_drained),
     .evt_pulse(evt_pulse),
     .err_pulse(err_pulse),
     .drop_pulse(drop_pulse),

@@ -80,14 +80,19 @@ package dundalk_pkg;
   localparam logic [3:0] RING_LOG2_MAX = 4'd12;
 
   // CORE REGISTER ACCESS (APB to core crossing)
-  localparam logic [2:0] CORE_CTRL = 3'd0;
-  localparam logic [2:0] CORE_RD_PTR = 3'd1;
-  localparam logic [2:0] CORE_WR_PTR = 3'd2;
-  localparam logic [2:0] CORE_STATUS = 3'd3;
-  localparam logic [2:0] CORE_DROP_COUNT = 3'd4;
-  localparam logic [2:0] CORE_LENERR_COUNT = 3'd5;
-  localparam logic [2:0] CORE_BADTID_COUNT = 3'd6;
-  localparam logic [2:0] CORE_TIMEOUT = 3'd7;
+  localparam logic [3:0] CORE_CTRL = 4'd0;
+  localparam logic [3:0] CORE_RD_PTR = 4'd1;
+  localparam logic [3:0] CORE_WR_PTR = 4'd2;
+  localparam logic [3:0] CORE_STATUS = 4'd3;
+  localparam logic [3:0] CORE_DROP_COUNT = 4'd4;
+  localparam logic [3:0] CORE_LENERR_COUNT = 4'd5;
+  localparam logic [3:0] CORE_BADTID_COUNT = 4'd6;
+  localparam logic [3:0] CORE_TIMEOUT = 4'd7;
+  localparam logic [3:0] CORE_RING_LOG2 = 4'd8;      // ring setup writes, bit 3 set
+  localparam logic [3:0] CORE_DESC_BASE_LO = 4'd9;
+  localparam logic [3:0] CORE_DESC_BASE_HI = 4'd10;
+  localparam logic [3:0] CORE_WPTR_ADDR_LO = 4'd11;
+  localparam logic [3:0] CORE_WPTR_ADDR_HI = 4'd12;
 
   // INGEST FIFO
   localparam int FIFO_AW = 6;         // 64 entries

@@ -43,6 +43,8 @@ module dundalk_regs
   input  logic [NUM_STREAMS-1:0]        stream_err,
   input  logic [NUM_STREAMS-1:0][1:0]   err_cause,
   input  logic [NUM_STREAMS-1:0]        block_open,
+  input  logic [NUM_STREAMS-1:0]        front_busy,
+  input  logic [NUM_STREAMS-1:0]        stream_drained,
   input  logic [NUM_STREAMS-1:0]        evt_pulse,
   input  logic [NUM_STREAMS-1:0]        err_pulse,
   input  logic [NUM_STREAMS-1:0]        drop_pulse,
@@ -74,7 +76,7 @@ module dundalk_regs
   logic                  pready_q;
   logic                  busy_q;
   logic                  cmd_req_q;
-  logic [2:0]            cmd_code_q;
+  logic [3:0]            cmd_code_q;
   logic [SW-1:0]         cmd_stream_q;
   logic                  cmd_write_q;
   logic [31:0]           cmd_wdata_q;
@@ -92,11 +94,12 @@ module dundalk_regs
   logic [7:0]            global_offset;
   logic [5:0]            offset;
   logic                  to_core;
-  logic [2:0]            core_code;
+  logic [3:0]            core_code;
   logic                  refused;
   logic [31:0]           local_value;
   logic                  local_write;
   logic                  complete;
+  logic                  setup_done;
 
   // Events
   logic                  event_toggle;
@@ -149,6 +152,26 @@ module dundalk_regs
           to_core = apb_pwrite;
           core_code = CORE_CTRL;
         end
+        SREG_RING_LOG2: begin
+          to_core = apb_pwrite;
+          core_code = CORE_RING_LOG2;
+        end
+        SREG_DESC_BASE_LO: begin
+          to_core = apb_pwrite;
+          core_code = CORE_DESC_BASE_LO;
+        end
+        SREG_DESC_BASE_HI: begin
+          to_core = apb_pwrite;
+          core_code = CORE_DESC_BASE_HI;
+        end
+        SREG_WPTR_ADDR_LO: begin
+          to_core = apb_pwrite;
+          core_code = CORE_WPTR_ADDR_LO;
+        end
+        SREG_WPTR_ADDR_HI: begin
+          to_core = apb_pwrite;
+          core_code = CORE_WPTR_ADDR_HI;
+        end
         SREG_RD_PTR: begin
           to_core = 1'b1;
           core_code = CORE_RD_PTR;
@@ -175,7 +198,8 @@ module dundalk_regs
   end
 
   // Ring setup and CLEAR_ERROR are refused while the stream is enabled, and
-  // IDLE_FLUSH while any stream is
+  // IDLE_FLUSH while any stream is. A ring setup write of a disabled stream
+  // asks the core, which refuses it until the stream has drained.
   always_comb begin
     refused = apb_pwrite & any_enabled & global_hit & (global_offset == REG_IDLE_FLUSH[7:0]);
     if (apb_pwrite && stream_enabled) begin
@@ -252,6 +276,7 @@ module dundalk_regs
   // Every access takes one wait state, or waits for the core while crossing
   assign local_write = access & ~to_core & ~refused & apb_pwrite;
   assign complete = busy_q & ack_apb;
+  assign setup_done = complete & cmd_write_q & cmd_code_q[3] & cmd_rdata[0];
 
   always_ff @(posedge clk_apb) begin
     if (rst_apb_bus) begin
@@ -266,6 +291,7 @@ module dundalk_regs
       apb_prdata <= '0;
     end else if (complete) begin
       pready_q <= 1'b1;
+      apb_pslverr <= cmd_write_q & cmd_code_q[3] & ~cmd_rdata[0];
       apb_prdata <= cmd_write_q ? '0 : cmd_rdata;
       busy_q <= 1'b0;
       cmd_req_q <= 1'b0;
@@ -331,7 +357,7 @@ module dundalk_regs
     logic setup_write;
     logic ctrl_done;
 
-    assign setup_write = local_write & stream_hit[s];
+    assign setup_write = setup_done & (cmd_stream_q == SW'(s));
     assign ctrl_done = complete & cmd_write_q & (cmd_code_q == CORE_CTRL) & (cmd_stream_q == SW'(s));
 
     // ENABLE changes only after the core has taken FLUSH and CLEAR_ERROR
@@ -353,11 +379,11 @@ module dundalk_regs
     logic [31:2] wptr_lo_q;
     logic [31:0] wptr_hi_q;
 
-    assign word_en[0] = rst_apb_cfg | (setup_write & (offset == SREG_RING_LOG2));
-    assign word_en[1] = rst_apb_cfg | (setup_write & (offset == SREG_DESC_BASE_LO));
-    assign word_en[2] = rst_apb_cfg | (setup_write & (offset == SREG_DESC_BASE_HI));
-    assign word_en[3] = rst_apb_cfg | (setup_write & (offset == SREG_WPTR_ADDR_LO));
-    assign word_en[4] = rst_apb_cfg | (setup_write & (offset == SREG_WPTR_ADDR_HI));
+    assign word_en[0] = rst_apb_cfg | (setup_write & (cmd_code_q == CORE_RING_LOG2));
+    assign word_en[1] = rst_apb_cfg | (setup_write & (cmd_code_q == CORE_DESC_BASE_LO));
+    assign word_en[2] = rst_apb_cfg | (setup_write & (cmd_code_q == CORE_DESC_BASE_HI));
+    assign word_en[3] = rst_apb_cfg | (setup_write & (cmd_code_q == CORE_WPTR_ADDR_LO));
+    assign word_en[4] = rst_apb_cfg | (setup_write & (cmd_code_q == CORE_WPTR_ADDR_HI));
 
     for (genvar word = 0; word < 5; word++) begin : g_word
       clk_gate u_gate (
@@ -372,7 +398,7 @@ module dundalk_regs
       if (rst_apb_cfg) begin
         ring_log2_q <= '0;
       end else begin
-        ring_log2_q <= (apb_pwdata[3:0] > RING_LOG2_MAX) ? RING_LOG2_MAX : apb_pwdata[3:0];
+        ring_log2_q <= (cmd_wdata_q[3:0] > RING_LOG2_MAX) ? RING_LOG2_MAX : cmd_wdata_q[3:0];
       end
     end
 
@@ -380,7 +406,7 @@ module dundalk_regs
       if (rst_apb_cfg) begin
         desc_lo_q <= '0;
       end else begin
-        desc_lo_q <= apb_pwdata[31:5];
+        desc_lo_q <= cmd_wdata_q[31:5];
       end
     end
 
@@ -388,7 +414,7 @@ module dundalk_regs
       if (rst_apb_cfg) begin
         desc_hi_q <= '0;
       end else begin
-        desc_hi_q <= apb_pwdata;
+        desc_hi_q <= cmd_wdata_q;
       end
     end
 
@@ -396,7 +422,7 @@ module dundalk_regs
       if (rst_apb_cfg) begin
         wptr_lo_q <= '0;
       end else begin
-        wptr_lo_q <= apb_pwdata[31:2];
+        wptr_lo_q <= cmd_wdata_q[31:2];
       end
     end
 
@@ -404,7 +430,7 @@ module dundalk_regs
       if (rst_apb_cfg) begin
         wptr_hi_q <= '0;
       end else begin
-        wptr_hi_q <= apb_pwdata;
+        wptr_hi_q <= cmd_wdata_q;
       end
     end
 
@@ -414,7 +440,8 @@ module dundalk_regs
   end
 
   // ENABLE reaches the core through a synchronizer. The ring setup is taken as
-  // static, since it can only change while the stream is disabled.
+  // static, since it changes only after the core has answered that the stream
+  // is disabled and drained.
   sync2 #(.W(S)) u_enable_sync (
     .clk(clk),
     .d(enable_q),
@@ -530,6 +557,9 @@ module dundalk_regs
     .rd_ptr(rd_ptr),
     .flush_req(flush_req),
     .rearm_req(rearm_req),
+    .stream_enable(stream_enable),
+    .stream_drained(stream_drained),
+    .front_busy(front_busy),
     .wr_ptr(wr_ptr),
     .stream_err(stream_err),
     .err_cause(err_cause),

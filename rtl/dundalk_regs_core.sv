@@ -9,7 +9,7 @@ module dundalk_regs_core
 
   // APB REQUESTS
   input  logic                          cmd_req,        // clk_apb level
-  input  logic [2:0]                    cmd_code,       // held while cmd_req is high
+  input  logic [3:0]                    cmd_code,       // held while cmd_req is high
   input  logic [SW-1:0]                 cmd_stream,
   input  logic                          cmd_write,
   input  logic [31:0]                   cmd_wdata,
@@ -28,6 +28,9 @@ module dundalk_regs_core
   output logic [NUM_STREAMS-1:0]        rearm_req,
 
   // UNIT STATUS
+  input  logic [NUM_STREAMS-1:0]        stream_enable,
+  input  logic [NUM_STREAMS-1:0]        stream_drained,
+  input  logic [NUM_STREAMS-1:0]        front_busy,
   input  logic [NUM_STREAMS-1:0][31:0]  wr_ptr,
   input  logic [NUM_STREAMS-1:0]        stream_err,
   input  logic [NUM_STREAMS-1:0][1:0]   err_cause,
@@ -44,9 +47,11 @@ module dundalk_regs_core
   localparam int EW = 2 * S + 2;
 
   logic                  req_core;
+  logic                  setup_wait;
   logic                  start;
   logic                  do_write;
   logic [S-1:0]          stream_hit;
+  logic [S-1:0]          setup_free;
   logic [31:0]           read_value;
   logic [S-1:0][15:0]    drop_count_q;
   logic [S-1:0][15:0]    lenerr_count_q;
@@ -64,7 +69,10 @@ module dundalk_regs_core
     .q(req_core)
   );
 
-  assign start = req_core & ~cmd_ack;
+  // A ring setup write is sent only while the APB copy of ENABLE is 0, so it waits here for the
+  // synchronized enable to fall and is never refused for the crossing's latency alone.
+  assign setup_wait = cmd_code[3] & |(stream_hit & stream_enable);
+  assign start = req_core & ~cmd_ack & ~setup_wait;
   assign do_write = start & cmd_write;
 
   always_ff @(posedge clk) begin
@@ -81,6 +89,11 @@ module dundalk_regs_core
     assign stream_hit[s] = cmd_stream == SW'(s);
   end
 
+  // RING SETUP ANSWER
+  // Bit 0 of the answer lets the APB side take the write. The core samples no ring setup of a
+  // disabled stream that has drained, and none of a stream in error once its discard is done.
+  assign setup_free = stream_drained & (stream_err | ~front_busy);
+
   // READ DATA
   always_comb begin
     read_value = '0;
@@ -95,6 +108,11 @@ module dundalk_regs_core
           CORE_STATUS:       read_value[3:0] = {block_open[s], err_cause[s], stream_err[s]};
           CORE_DROP_COUNT:   read_value[15:0] = drop_count_q[s];
           CORE_LENERR_COUNT: read_value[15:0] = lenerr_count_q[s];
+          CORE_RING_LOG2,
+          CORE_DESC_BASE_LO,
+          CORE_DESC_BASE_HI,
+          CORE_WPTR_ADDR_LO,
+          CORE_WPTR_ADDR_HI: read_value[0] = setup_free[s];
           default:           ;
         endcase
       end

@@ -23,6 +23,8 @@ module dundalk_wreng
   input  logic [255:0]                  rd_data,
   input  logic [NUM_STREAMS-1:0]        stream_idle,
   input  logic [NUM_STREAMS-1:0]        stream_discard,
+  input  logic [NUM_STREAMS-1:0]        close_sent,
+  input  logic [NUM_STREAMS-1:0]        close_landed,
 
   // REGISTERS
   input  logic [NUM_STREAMS-1:0]        stream_enable,
@@ -35,6 +37,7 @@ module dundalk_wreng
   output logic [NUM_STREAMS-1:0][15:0]  block_number,   // next block of each stream
   output logic [NUM_STREAMS-1:0]        stream_err,
   output logic [NUM_STREAMS-1:0]        stream_lost,    // no tag left for a descriptor read
+  output logic [NUM_STREAMS-1:0]        stream_drained,
   output logic [NUM_STREAMS-1:0][1:0]   err_cause,
   output logic [NUM_STREAMS-1:0]        evt_pulse,
   output logic [NUM_STREAMS-1:0]        err_pulse,
@@ -212,6 +215,8 @@ module dundalk_wreng
       .idle         (stream_idle[s]),
       .inflight     (inflight[s]),
       .discard      (stream_discard[s]),
+      .close_sent   (close_sent[s]),
+      .close_landed (close_landed[s]),
       .head_ready   (head_ready[s]),
       .head_masked  (head_masked[s]),
       .head_page    (head_window[s][23:12]),
@@ -241,6 +246,7 @@ module dundalk_wreng
       .fill_abort   (fill_abort[s]),
       .busy         (busy[s]),
       .tags_lost    (stream_lost[s]),
+      .drained      (stream_drained[s]),
       .cause        (err_cause[s]),
       .err_pulse    (err_pulse[s]),
       .evt_pulse    (evt_pulse[s]),

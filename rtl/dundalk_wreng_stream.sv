@@ -14,6 +14,8 @@ module dundalk_wreng_stream
   input  logic        idle,          // no slot of the stream in the stream buffer
   input  logic        inflight,      // a request of the stream waits in the engine
   input  logic        discard,       // the block builder's re-arm discard reaches the stream buffer
+  input  logic        close_sent,    // a block close leaves the block builder's front
+  input  logic        close_landed,  // that close reaches the stream buffer
 
   // HEAD SLOT
   input  logic        head_ready,
@@ -51,6 +53,7 @@ module dundalk_wreng_stream
   // STATUS
   output logic        busy,          // in error or waiting to re-arm
   output logic        tags_lost,     // every tag held by a read whose completion is discarded
+  output logic        drained,       // disabled, not re-arming, and nothing of it buffered or in flight
   output logic [1:0]  cause,
   output logic        err_pulse,
   output logic        evt_pulse,
@@ -79,6 +82,7 @@ module dundalk_wreng_stream
   logic [TAGS-1:0][1:0]   tag_group_q;
   logic                   err_pulse_q;
   logic                   evt_pulse_q;
+  logic [3:0]             closing_q;        // closes on their way to the stream buffer
 
   logic                   tiny;
   logic [3:0]             ring;
@@ -187,9 +191,11 @@ module dundalk_wreng_stream
       filled_q <= '0;
       err_pulse_q <= 1'b0;
       evt_pulse_q <= 1'b0;
+      closing_q <= '0;
     end else begin
       err_pulse_q <= enter;
       evt_pulse_q <= post_sent;
+      closing_q <= closing_q + 4'(close_sent) - 4'(close_landed);
 
       // error and re-arm
       if (enter) begin
@@ -285,6 +291,10 @@ module dundalk_wreng_stream
       end
     end
   end
+
+  // The write engine samples no ring setup of such a stream. A stream in error reads and posts
+  // nothing, so for it this only waits for its discard.
+  assign drained = ~enable & ~rearm_q & idle & ~inflight & (closing_q == 4'd0);
 
   // A stream with four stale tags can read no descriptor until a late completion frees one.
   assign tags_lost = &(tag_busy_q & tag_stale_q);
