@@ -329,10 +329,10 @@ GATE_STAGE := $(if $(filter $(LAYOUT_DIR)/final.v,$(GATE_NETLIST)),$(LAYOUT_DIR)
 GATE_CELLS := $(CHECKS_DIR)/cells_L.v $(CHECKS_DIR)/cells_SL.v $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) \
               $(CELL_MODELS)/empty.v $(wildcard rtl/models/fake*.sv)
 
-.PHONY: run-pictures own-checks clock-report-bad xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad
+.PHONY: run-pictures own-checks clock-report-bad xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad bench-streams
 
 own-checks: xprop xprop-bad switch-sim switch-sim-bad slvt-share slvt-share-bad scan-sim clock-report clock-report-bad check-floorplan \
-            check-spares check-spares-bad hold-buffers hold-buffers-bad
+            check-spares check-spares-bad hold-buffers hold-buffers-bad bench-streams
 
 # LVT and SLVT copies of the kit's RVT cell models, as for the scan simulation.
 $(CHECKS_DIR)/cells_%.v:
@@ -406,3 +406,22 @@ slvt-share-bad:
 	  cat $(CHECKS_DIR)/slvt_bad.log; echo "the SLVT check passed a netlist with 3 SLVT cells in 8"; exit 1; \
 	fi
 	grep '^SLVT share .* FAIL' $(CHECKS_DIR)/slvt_bad.log
+
+# WIDER CONTEXT COUNTS
+# The bench keeps the delivered NUM_STREAMS of 6, so its short run is repeated
+# on copies of the top whose default is 10 and 12, where the table window of
+# the block builder holds three and two blocks.
+BENCH_STREAMS ?= 10 12
+
+bench-streams:
+	status=0; \
+	for n in $(BENCH_STREAMS); do \
+	  dir=$(CHECKS_DIR)/streams_$$n; mkdir -p $$dir; \
+	  grep -q 'parameter int NUM_STREAMS = 6' rtl/dundalk_dma.sv || { echo "no NUM_STREAMS default of 6 in rtl/dundalk_dma.sv"; exit 1; }; \
+	  sed "s/parameter int NUM_STREAMS = 6/parameter int NUM_STREAMS = $$n/" rtl/dundalk_dma.sv > $$dir/dundalk_dma.sv; \
+	  { grep -v '^rtl/dundalk_dma.sv$$' rtl/files.f; echo $$dir/dundalk_dma.sv; cat rtl/models.f tb/files.f; } > $$dir/bench.f; \
+	  $(call rtl_simulation,$$dir/bench.f,dundalk_tb,+test=short +period_ns=1) > $$dir/short.log 2>&1; \
+	  grep -H -e '^BENCH' $$dir/short.log; \
+	  grep -q '^BENCH PASS' $$dir/short.log || status=1; \
+	done; \
+	exit $$status
