@@ -98,6 +98,8 @@ module dundalk_wreng_stream
   logic                   clear;
   logic [9:0]             clear_page_group;
   logic [TAGS-1:0]        expired;
+  logic [TAGS-1:0]        lapsed;           // stale and aged, no completion in this cycle
+  logic                   starved;
   logic                   failed;
   logic                   enter;
   logic                   stale_all;
@@ -167,11 +169,21 @@ module dundalk_wreng_stream
     end
   end
 
+  // A disable or a retirement can leave all four tags stale while data waits. No read is then
+  // possible and no live tag can expire, so the stream times out once all four have aged.
+  always_comb begin
+    for (int k = 0; k < TAGS; k++) begin
+      lapsed[k] = tag_busy_q[k] & tag_stale_q[k] & tag_aged_q[k] & ~(cpl_accept & (cpl_tag == 2'(k)));
+    end
+  end
+
+  assign starved = epoch & ~idle & (&lapsed);
+
   assign cpl_expected = tag_busy_q[cpl_tag] & tag_sent_q[cpl_tag];
   assign cpl_stale = tag_stale_q[cpl_tag];
   assign cpl_group = tag_group_q[cpl_tag];
   assign failed = cpl_accept & cpl_fail & ~cpl_stale;
-  assign enter = ~busy & (failed | (expired != '0));
+  assign enter = ~busy & (failed | (expired != '0) | starved);
   assign stale_all = enter | rearm_req | clear;
   assign fill_abort = stale_all | (retire & (base_q == check_group));
 
