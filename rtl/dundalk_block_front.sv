@@ -140,6 +140,11 @@ module dundalk_block_front
     position_plus = {high, low[8:0]};
   endfunction
 
+  function automatic logic closes_block(input logic open, input logic [15:0] open_event, input logic [4:0] fragments,
+                                        input logic [7:0] left, input logic [15:0] event_id, input logic [7:0] units);
+    closes_block = open && (event_id != open_event || fragments == 5'(MAX_ENTRIES) || units > left);
+  endfunction
+
   function automatic logic [SW-1:0] stream_number(input logic [S-1:0] select);
     stream_number = '0;
     for (int s = 0; s < S; s++) begin
@@ -169,7 +174,6 @@ module dundalk_block_front
   // STAGE 1, LOOKUP
   logic                   advance;
   logic                   f1_valid;
-  logic                   f1_hold;
   logic                   f1_move;
   logic                   f1_load;
   logic                   load_ing;
@@ -194,14 +198,6 @@ module dundalk_block_front
   logic                   ing_allowed;
   logic [31:5]            ing_rd;
   logic [3:0]             ing_ring;
-  logic [SW-1:0]          load_stream;
-  logic                   load_first;
-  logic [2:0]             load_unread;
-  logic [2:0]             stay_unread;
-  logic                   load_behind_f1;
-  logic                   hold_load;
-  logic                   hold_stay;
-  logic                   hold_next;
   logic [8:0]             ing_need;
   logic [27:0]            ing_room;         // ring size less the fragment's need, in 16-byte units
   logic                   ing_too_big;
@@ -244,7 +240,7 @@ module dundalk_block_front
   logic                   f2_first_cut;
   logic [11:0]            f2_first_remaining;
   logic [4:0]             f2_first_hi;
-  logic                   f1_may_close;
+  logic                   f2_wait;          // a first beat waits for its table-window slot
   logic                   f2_process;
   stream_state_t          st;
   stream_state_t          nx;
@@ -271,6 +267,19 @@ module dundalk_block_front
   logic                   drop_event;
   logic                   lenerr_event;
   logic                   badtid_event;
+
+  // TABLE WINDOW GUARD
+  logic                   f1_behind_f2;
+  logic                   f1_first_beat;
+  logic                   f2_first_beat;
+  logic [2:0]             f1_unread;
+  logic [2:0]             f2_unread;
+  logic                   f1_close_after_kept;
+  logic                   f1_close_after_closed;
+  logic                   wait_kept;
+  logic                   wait_closed;
+  logic                   wait_stay;
+  logic                   wait_next;
 
   // INTERNAL REQUEST SELECTION
   for (genvar s = 0; s < S; s++) begin : g_open
@@ -304,8 +313,8 @@ module dundalk_block_front
   end
 
   assign advance = emit_room && job_room;
-  assign f1_move = advance && !f1_hold;
-  assign f1_load = !f1_valid || f1_move;
+  assign f1_move = advance && !f2_wait;
+  assign f1_load = !f2_wait && (!f1_valid || advance);
   assign ing_ready = f1_load && !inject;
   assign load_ing = ing_ready && ing_valid;
 
@@ -334,52 +343,6 @@ module dundalk_block_front
           reset_pending[s] <= 1'b0;
         end
       end
-    end
-  end
-
-  // TABLE WINDOW GUARD
-  // A first beat waits in stage 1 while its stream's table window could still hold an
-  // unread block in the slot it may open. An item in stage 1 counts as a close, and the
-  // close decided in stage 2 and the stage 1 load only select between precomputed answers,
-  // so that the guard stays off the ingest ready path.
-  assign load_stream = inject ? stream_number(inject_select) : ing_tid;
-  assign load_first = !inject && ing_valid && ing_first;
-  assign f1_may_close = f1_valid && (f1_kind == ITEM_FLUSH || (f1_kind == ITEM_BEAT && f1_first));
-  assign load_behind_f1 = f1_may_close && f1_stream == load_stream;
-
-  always_comb begin
-    load_unread = '0;
-    stay_unread = '0;
-    for (int s = 0; s < S; s++) begin
-      if (load_stream == SW'(s)) begin
-        load_unread = unread[s];
-      end
-      if (f1_stream == SW'(s)) begin
-        stay_unread = unread[s];
-      end
-    end
-  end
-
-  always_comb begin
-    if (job_push && f2_stream == load_stream) begin
-      hold_load = load_first && ({1'b0, load_unread} + 4'(load_behind_f1) + 4'd1 >= 4'(BLOCKS - 1));
-    end else begin
-      hold_load = load_first && ({1'b0, load_unread} + 4'(load_behind_f1) >= 4'(BLOCKS - 1));
-    end
-    if (job_push && f2_stream == f1_stream) begin
-      hold_stay = {1'b0, stay_unread} + 4'd1 >= 4'(BLOCKS - 1);
-    end else begin
-      hold_stay = {1'b0, stay_unread} >= 4'(BLOCKS - 1);
-    end
-  end
-
-  assign hold_next = f1_load ? hold_load : (f1_valid && f1_kind == ITEM_BEAT && f1_first && hold_stay);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      f1_hold <= 1'b0;
-    end else begin
-      f1_hold <= hold_next;
     end
   end
 
@@ -464,8 +427,8 @@ module dundalk_block_front
   always_ff @(posedge clk) begin
     if (rst) begin
       f2_valid <= 1'b0;
-    end else if (advance) begin
-      f2_valid <= f1_valid && !f1_hold;
+    end else if (f1_move) begin
+      f2_valid <= f1_valid;
     end
   end
 
@@ -510,7 +473,7 @@ module dundalk_block_front
   // and close decisions sit between the stage 2 state and the state registers. A beat of
   // the stream that stage 2 works on takes the new state straight into stage 2. The loop
   // closes through that register, and no bypass select sits in front of the adders.
-  assign f2_process = advance && f2_valid;
+  assign f2_process = f1_move && f2_valid;
   assign st = f2_state;
   assign grow_open = position_plus(st.next_start, 9'(f2_units));
   assign grow_closed = position_plus(st.after_close, 9'(f2_units));
@@ -688,6 +651,68 @@ module dundalk_block_front
     end
 
     assign state[s] = state_q;
+  end
+
+  // TABLE WINDOW GUARD
+  // A first beat waits in stage 2 while its stream's unread blocks, plus one if it closes the
+  // open block, reach BLOCKS, because the block it opens would then take a window slot whose
+  // table the back has not read yet. The wait is a register formed a cycle ahead from the
+  // stage registers, to keep the guard off the ingest ready path. For a beat that follows one
+  // of its own stream, the close is judged on the state that one may leave, and a close
+  // decided in stage 2 only selects between the precomputed answers.
+  assign f1_behind_f2 = f2_valid && f2_stream == f1_stream;
+  assign f1_first_beat = f1_valid && f1_kind == ITEM_BEAT && f1_first;
+  assign f2_first_beat = f2_valid && f2_kind == ITEM_BEAT && f2_first;
+
+  always_comb begin
+    f1_unread = '0;
+    f2_unread = '0;
+    for (int s = 0; s < S; s++) begin
+      if (f1_select[s]) begin
+        f1_unread = unread[s];
+      end
+      if (f2_select[s]) begin
+        f2_unread = unread[s];
+      end
+    end
+  end
+
+  // The stage 2 item either leaves the block as it found it or admits into it, and one that
+  // closes leaves no block or a block of its own fragment only. A stream with no open block
+  // keeps fragments at 0 and left at BLOCK_UNITS, so the sums also hold for a new block.
+  always_comb begin
+    if (f1_behind_f2) begin
+      f1_close_after_kept = closes_block(st.block_open, st.event_id, st.fragments, st.left, f1_event, f1_units)
+        || (f2_kind == ITEM_BEAT && f2_first && (f1_event != f2_event || st.fragments == 5'(MAX_ENTRIES - 1)
+            || 9'(f1_units) + 9'(f2_units) > 9'(st.left)));
+    end else begin
+      f1_close_after_kept = closes_block(state_pre.block_open, state_pre.event_id, state_pre.fragments, state_pre.left,
+        f1_event, f1_units);
+    end
+    f1_close_after_closed = f2_kind == ITEM_BEAT && f2_first
+      && (f1_event != f2_event || 9'(f1_units) + 9'(f2_units) > 9'(BLOCK_UNITS));
+  end
+
+  assign wait_kept = f1_first_beat && 4'(f1_unread) + 4'(f1_close_after_kept) >= 4'(BLOCKS);
+  assign wait_closed = f1_first_beat && 4'(f1_unread) + 4'd1 + 4'(f1_close_after_closed) >= 4'(BLOCKS);
+  assign wait_stay = f2_first_beat && 4'(f2_unread) + 4'(close_rule) >= 4'(BLOCKS);
+
+  always_comb begin
+    if (job_push && f1_behind_f2) begin
+      wait_next = wait_closed;
+    end else if (f1_move) begin
+      wait_next = wait_kept;
+    end else begin
+      wait_next = wait_stay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f2_wait <= 1'b0;
+    end else begin
+      f2_wait <= wait_next;
+    end
   end
 
   // ITEM TO THE EMITTER
