@@ -292,6 +292,7 @@ early: $(LAYOUT_DIR)/3b_scan.odb
 
 ci:
 	signoff run signoff/dundalk_dma.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	$(MAKE) bench-streams
 	$(MAKE) flow-ci
 
 # SIGN-OFF
@@ -409,9 +410,9 @@ slvt-share-bad:
 
 # WIDER CONTEXT COUNTS
 # The bench keeps the delivered NUM_STREAMS of 6, so its short run is repeated
-# on copies of the top whose default is 10 and 12, where the table window of
-# the block builder holds three and two blocks.
-BENCH_STREAMS ?= 10 12
+# on copies of the top with every other legal count. At 9 to 12 the table
+# window of the block builder holds three or two blocks.
+BENCH_STREAMS ?= 7 8 9 10 11 12
 
 bench-streams:
 	status=0; \
