@@ -584,3 +584,74 @@ to 45 are that review's, and none of them needed an RTL change.
      - The lost-block cases of ``errors`` (Testbench, Blocks lost to an
        error). The ``det_rst_n`` case checks ``LENERR_COUNT`` against the
        model, and every case reads the model's drop count
+
+Cases found in release 2.0
+--------------------------
+
+These cases were worked through release 2.0's RTL and documents after its
+release. Each serious one was fixed at its cause in the RTL, and each test
+below fails on release 2.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 46
+     - One stream of one-beat fragments at S = 9 to 12. The table-window
+       guard counted every first beat ahead in the front as a close, so at
+       two blocks a window each fragment held the next for a cycle: the west
+       port stalled 49% of the detector cycles in FULL at S = 12, and 2.3%
+       at S = 10. The same guard lost the close decided in stage 2 while the
+       builder stalled, so short blocks behind a held east port could open a
+       block over an unread table at S = 12.
+     - Serious
+     - The guard waits in stage 2 and counts a close only for a beat that
+       closes the open block (the specification, Block builder).
+     - ``make bench-streams``, which runs ``short`` with its single stream
+       at S = 7 to 12 and fails at 9 to 12 on release 2.0. The window
+       overflow is not reached by any test.
+   * - 47
+     - A stream that has lost all four tags to reads that are never
+       answered took fragments, filled the shared slot pool and stopped
+       every stream, with no error shown. The same state with data already
+       buffered was reached by a disable between two slots of an open
+       fragment, after withheld reads.
+     - Serious
+     - Admission drops the fragments of a stream with four stale tags, and
+       such a stream that still holds slots enters error with cause 2 once
+       the four reads are past the time-out (the specification, Write
+       engine).
+     - The lost-tag cases of ``errors``
+   * - 48
+     - Ring setup written after ``ENABLE`` 0 was taken while the core still
+       drained the stream, so a post or a descriptor read could use a torn
+       address and the static crossing's reason was false.
+     - Serious
+     - A ring-setup write crosses to the core, which answers whether the
+       stream has drained, and the write is refused until it has (the
+       specification, Registers).
+     - The drain case of ``regs`` and the new ring given in error in
+       ``errors``
+   * - 49
+     - The clock report measured skew over registers only and left the ten
+       SRAM clock pins out.
+     - Minor
+     - Skew is measured over every sink of a domain (the specification,
+       Clock trees). The macros fall within the registers' spread in the
+       core domain and set the earliest arrival in the detector domain.
+     - The clock report in ``make signoff``
+   * - 50
+     - Step 2 of the rate change waited for ``STATUS.ERROR`` 0, which a
+       stream that fails again after its re-arm never reads.
+     - Minor
+     - The step also ends after 32 S (T + 16) core cycles with
+       ``pcie_rq_tready`` high (the interface note, Resets and rate
+       changes; the specification, Rate changes).
+     - Not covered by a test. A case in ``switch`` that re-arms a stream
+       whose reads then fail, and checks that no request beat leaves
+       during the hand-over, would cover it.

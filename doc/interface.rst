@@ -243,8 +243,9 @@ Admission and block closing
 At the first beat of a fragment of stream s, in this order:
 
 1. The fragment is dropped whole if s is not below S (``ERR_STATUS.BADTID``
-   and ``BADTID_COUNT``), or if the stream is not enabled or is in error
-   (``DROP_COUNT``, ``ERR_STATUS[s]``).
+   and ``BADTID_COUNT``), or if the stream is not enabled, is in error or
+   has lost all four read tags (``DROP_COUNT``, ``ERR_STATUS[s]``; Error
+   state).
 2. The open block of stream s is closed if the fragment's event differs from
    the block's, if the block holds 16 fragments, or if the block's length
    with this fragment would pass 4,096 bytes. That length is the open
@@ -403,6 +404,18 @@ Case                                               Outcome
 =================================================  =========================================
 Write to RING_LOG2, DESC_BASE or WPTR_ADDR while   Refused with ``apb_pslverr``, no effect
 ENABLE is 1
+Write to RING_LOG2, DESC_BASE or WPTR_ADDR after   Refused with ``apb_pslverr``, no effect,
+ENABLE 0                                           until the stream has drained: none of its
+                                                   admitted data waits to be written, no
+                                                   block or fragment of it is open and its
+                                                   last pointer post has left. A stream in
+                                                   error has drained once its buffered data
+                                                   is discarded, so it takes a new ring
+                                                   before ``CLEAR_ERROR``. A write that is
+                                                   taken holds ``apb_pready`` low for the
+                                                   crossing and applies to the stream's
+                                                   next data. Positions go on from
+                                                   ``WR_PTR``, also in a new ring
 Write of CLEAR_ERROR while ENABLE is 1             Refused with ``apb_pslverr``, no effect
 Write of ENABLE 0 with fragments in flight         Fragments whose first beat was admitted
                                                    complete; later ones are dropped
@@ -466,7 +479,12 @@ cause, ``ERR_STATUS[s]``). In error, the stream's buffered data is discarded,
 its fragments are dropped and counted, and ``WR_PTR`` stays where the last
 post left it. A read that is never answered keeps its tag until
 ``pcie_rst_n``. Each stream has four tags, so a stream that has lost all four
-fetches no descriptor until the next ``pcie_rst_n``.
+fetches no descriptor until one of those completions arrives or the next
+``pcie_rst_n``. Meanwhile admission rule 1 drops its fragments, with
+``STATUS`` unchanged, so they never hold the stream buffer. Tags are also
+lost by a disable while the stream's reads are outstanding. A stream that
+then still has data to write, and whose four tags are all lost, enters error
+with cause 2 once those reads are past the time-out.
 
 No beat that reaches the block builder after the error entry is written into
 the ring. The error entry of a failed completion is the core cycle after the

@@ -104,6 +104,14 @@ The new block's start position follows from the closing block's length, which
 the front knows without reading the table. The next fragment therefore goes
 straight into its own slot, and the FIFO head does not wait for the table.
 
+A block may not open in a slot whose table the back has not yet read. A
+first beat therefore waits in the front's second stage while its stream's
+closed blocks with unread tables, plus one if the beat closes the open block,
+reach the blocks per window. The wait is a register, worked out one cycle
+ahead for each item that can stand ahead of the beat, so that it stays off
+the ingest ready path. A beat that joins the open block never waits, so
+one-beat fragments of one stream are taken at the west rate at every S.
+
 The back of the block builder builds the table and trailer beats. It takes a
 closing job from the stream buffer, reads the block's entries (at most seven
 words) in cycles that the front leaves free on the macro port, and writes the
@@ -177,7 +185,10 @@ The rules of the slots are these:
 - Slots are shared without fixed shares. When no slot is free, ``det_tready``
   falls for every stream, which is correct because the pool and the FIFO are
   shared. Since admission reserves ring room, a stream's slots always drain
-  unless the east port or a missing descriptor holds them.
+  unless the east port or a missing descriptor holds them. A stream that can
+  fetch no descriptor, because all four of its tags wait for discarded
+  completions, is refused at admission, so a missing descriptor holds slots
+  only until a read completes or times out.
 - A stream's slots form a queue in ring order. The engine sees the head slot
   of each stream and frees it with a pop.
 
@@ -263,7 +274,14 @@ accepted in the same cycle does not expire.
 Error and re-arm. A failed completion or an expired tag puts the stream in
 error. In the same cycle every busy tag of the stream is marked stale, and a
 fill of the stream in the holding register is abandoned. Stale tags stay busy
-until their completions arrive, or until ``pcie_rst_n``. In error the engine
+until their completions arrive, or until ``pcie_rst_n``. Busy tags also go
+stale at ``CLEAR_ERROR`` and when a disabled stream has no slot and no request
+left. A stream whose four tags are all stale tells the front, which then
+drops its fragments at admission (rule 1). Such a stream can still hold
+slots, for example when it is disabled between two slots of an open fragment
+whose later beats then arrive. It enters error as for a time-out once all
+four tags are aged and an epoch ends, so that its slots are drained. In error
+the engine
 drains the stream's slots without sending them and sends no post. Per stream
 the engine also counts the pointer posts it has sent (16 bits, reset by
 ``pcie_rst_n``), which is the number of the stream's next block. How a re-arm
@@ -276,9 +294,16 @@ Registers
 The register file is an APB3 slave on the APB clock. Configuration
 (``RING_LOG2``, ``DESC_BASE``, ``WPTR_ADDR``, ``ENABLE``, ``RATE`` and,
 since release 1.2, ``IDLE_FLUSH``) lives in APB flops and reaches the core as
-static values, since it changes only while the stream is disabled.
-``IDLE_FLUSH`` serves every stream, so it changes only while every stream is
-disabled. ``ENABLE`` and ``RATE`` cross through two-flop synchronizers.
+static values. ``IDLE_FLUSH`` serves every stream, so it changes only while
+every stream is disabled. ``ENABLE`` and ``RATE`` cross through two-flop
+synchronizers. A ring-setup write to a disabled stream crosses to the core as
+a request. The core waits for its synchronized enable to fall and answers
+whether the stream has drained (the write engine holds nothing of it and has
+no close of it on the way, and the front has no block or fragment of it open
+and no first beat of it due), or, for a stream in error, whether its discard
+is done. Only then does the APB flop take the write, and otherwise the write
+is refused. The core samples ring setup only for an enabled stream or one
+that still has data, so it never sees the value change.
 Commands and reads of core values (``TIMEOUT``, ``RD_PTR``, ``FLUSH``,
 ``CLEAR_ERROR``, counter clears, ``WR_PTR``, ``STATUS``, counters)
 cross as a four-phase request and acknowledge handshake with the data held
@@ -800,11 +825,14 @@ once, in one way, by the clock report and here:
 - Arrivals are late arrivals at the slow corner, in each mode, on the
   extracted wires of the routed layout, with the 5% late derate of the
   constraints on every cell and wire of the clock path.
-- Insertion is the latest arrival at a register or macro clock pin of the
-  domain, counted from the clock pin.
-- Skew is the spread of the arrivals over the domain's registers. The macros'
-  clocks are hung early on purpose (two tree levels above the leaves) and
-  count for insertion, not skew.
+- The sinks of a domain are its register clock pins and its macro clock
+  pins. The ingest macros' write clocks belong to the detector domain and
+  their read clocks to the core domain.
+- Insertion is the latest arrival at a sink of the domain, counted from the
+  clock pin, and skew is the spread of the arrivals over the same sinks. The
+  macros' clocks hang two tree levels above the leaves, so that they arrive a
+  little ahead of most of their registers, and they must still fall within
+  the skew limit.
 - The difference between an early and a late derate on two branches is
   on-chip variation. Sign-off's slack times it on every path, with the
   common path credited, and the skew figure does not repeat it. Taken that
@@ -1279,7 +1307,7 @@ Decisions that the models settled:
 - The models assume that the controller answers every read in the end, good or
   failed. A read that is never answered keeps its tag until ``pcie_rst_n``. A
   stream that loses all four tags this way fetches no descriptor after
-  re-arm, while the other streams go on.
+  re-arm, and admission drops its fragments, so the other streams go on.
 
 What the models leave out:
 
