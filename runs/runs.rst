@@ -35,6 +35,8 @@ r11  434e251  recording, goals fail   +0.8      +324.9    +389.9     0    +4.3  
 r11  4a9114d  routed, slack pass      +5.7      +329.4    +388.3     0    +0.2   none      n/a   n/a          n/a          see record
 r11  fa02ab2  recording, PASS         +5.7      +329.4    +388.3     0    +2.8   none      0     81,258       15,104       7,527
 r11  09f53c8  release run, PASS       +5.7      +329.4    +388.3     0    +2.8   none      0     81,258       15,104       7,527
+r12  e1e4454  routed, slack pass      +2.8      +319.0    +389.6     0    +5.7   none      n/a   n/a          n/a          see record
+r12  3f92f9a  recording, PASS         +2.8      +319.0    +389.6     0    +5.7   none      0     81,893       15,148       7,953
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
@@ -73,3 +75,11 @@ and its rows in ``runs/signoff.csv`` are committed in ``09f53c8``, whose
 release run passed on the same layout; ``09f53c8`` is release 2.0. The
 sign-off command's verdict lines of these runs are in
 ``runs/r11_signoff_excerpts.txt``.
+
+r12 mends three defects of release 2.0's RTL and a fourth found with them,
+and builds the layout again with release 2.0's flow. Its first row is the
+development build of the final RTL, timed by an ``--only`` run of the
+sign-off command; the recording run on a clean checkout of ``3f92f9a``
+built the same final DEF byte for byte and passed every check. Its hold
+buffers are counted by the hold-buffer report, as in r11. The verdict lines
+are in ``runs/r12_signoff_excerpts.txt``.
