@@ -141,8 +141,8 @@ leads the rest of the core tree by up to the skew limit. In SHIFT its scan
 input is delayed, so that it arrives at the core tree's mean. In release 2.0
 the branch is delayed by the strength of its head buffers and needs no delay
 buffer in FULL and HALF. Its 395 output registers reach the 320 ps budget
-with +18.2 ps to spare at least (FULL, ``u_wreng.u_cpl.ready_q``), and the
-core skew is 72.3 ps in FULL (record r11).
+with +5.6 ps to spare at least (FULL, ``u_wreng.u_cpl.ready_q``), and the
+core skew over every sink is 68.3 ps in FULL (record r12).
 
 Both clocks of a pair must run whenever the block runs, the deselected one
 included. A hand-over needs edges of both legs, because the old leg's enable
@@ -286,26 +286,27 @@ Scan
 ----
 
 The block has 16 scan chains, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths below are release 2.0's, from the chains report
-of the tree stage, where the chains are stitched again by clock leaf (record
-r11). They hold 23,961 flops, the idle-flush flops and the 104 spare flops
+``scan_out[i]``. The lengths below are those of the layout of record r12,
+from the chains report of the tree stage, where the chains are stitched again
+by clock leaf. They hold 23,986 flops, the idle-flush flops and the 104 spare flops
 (the specification, Spare cells) among them. The clock muxes' enable flops
 and the reset synchronizers are not scanned.
 
 =================================  ===============================  ======
 Chains                             Tree                             Length
 =================================  ===============================  ======
-0, 1                               Detector                         1,461
+0                                  Detector                         1,461
+1                                  Detector                         1,462
 5                                  Detector, then APB               1,462
-2                                  Core                             1,505
-3, 4, 6 to 15                      Core                             1,506
+2, 7, 11                           Core                             1,507
+3, 4, 6, 8 to 10, 12 to 15         Core                             1,508
 =================================  ===============================  ======
 
 Chain 5 is the only chain that crosses trees. It passes from
-``u_ingest.g_side[0].entry_q[47]`` (detector tree) to
-``u_regs.g_stream[2].desc_lo_q[20]`` (APB tree) through the one lockup latch,
+``u_ingest.g_side[1].entry_q[4]`` (detector tree) to
+``u_regs.apb_prdata[26]`` (APB tree) through the one lockup latch,
 ``scan_lockup_0``, which the detector tree clocks. The final DEF places the
-latch at (36.07, 12.96) um. The kit's scan flops have a QN output only, so
+latch at (44.82, 11.88) um. The kit's scan flops have a QN output only, so
 each link inverts, and the pattern tool must take the inversion from the
 netlist. The chains differ from release 1.2's, so the top's scan patterns
 must be generated from the netlist of the release it uses.
@@ -358,11 +359,11 @@ VSS    16     5.11, 55.11, 105.11, 155.11          43.8, 93.8, 143.8, 193.8  132
 =====  =====  ===================================  ========================  ===========
 
 The static drop is limited to 2% of the 0.7 V supply on each rail, for the
-block and the top together, since the drops add. Record r11 measured it on
-release 2.0 with the workload's 107.9 mW:
+block and the top together, since the drops add. Record r12 measured it
+with the workload's 107.0 mW:
 
 =====  ========================  ========================
-Rail   Block (record r11)        Left to the top
+Rail   Block (record r12)        Left to the top
 =====  ========================  ========================
 VDD    1.24% (8.7 mV)            0.76% (5.3 mV)
 VSS    1.58% (11.0 mV)           0.42% (3.0 mV)
@@ -419,8 +420,8 @@ views were written from the constraints without the driving cell, so the
 top's driver is counted once. Each view is written by a timer run that loads
 its own corner alone, so that a fast view carries no slow delay that would
 hide a hold miss at the top: ``pcie_cpl_tready``'s clock-to-output reads
-283.2 ps in the FULL slow view and 187.4 ps in the FULL fast view (record
-r11). The SHIFT SDC must be read with a copy of
+293.2 ps in the FULL slow view and 197.4 ps in the FULL fast view (record
+r12). The SHIFT SDC must be read with a copy of
 the kit's sequential Liberty whose falling clock-gate arc has no condition on
 ``SE``, as sign-off does, because ``scan_en`` holds the ``SE`` pin of all clock
 gates at 1 and the gated registers are otherwise left untimed.
@@ -463,6 +464,33 @@ again from scratch. For the top this means:
   few ps worse than the block alone, so the top should time SHIFT and the
   fast corner flat with this block's netlist and SPEF, and not on the
   Liberty views alone.
+
+Changes after release 2.0
+-------------------------
+
+The RTL after release 2.0 mends three defects, and the layout is built again
+with the same flow, ports, pins and outline (record r12). For the top:
+
+- Ring setup. A write to ``RING_LOG2``, ``DESC_BASE`` or ``WPTR_ADDR`` after
+  ``ENABLE`` 0 is refused with ``apb_pslverr`` until the stream has drained.
+  Software that moves a stream to a new ring writes ``FLUSH`` and waits for
+  ``STATUS[3]`` to read 0 and for the pointer post first. A stream in error
+  takes a new ring once disabled, before ``CLEAR_ERROR``. A ring-setup write
+  now holds ``apb_pready`` low for the crossing, as core registers do (the
+  interface note, Accesses that meet).
+- A stream that has lost all four read tags to reads that are never answered
+  has its fragments dropped and counted in ``DROP_COUNT``, and a stream in
+  that state that still holds data enters error with cause 2. The other
+  streams go on (the interface note, Error state).
+- One-beat fragments of one stream are taken at one per detector cycle at
+  every ``NUM_STREAMS`` from 6 to 12.
+- Step 2 of the rate change also ends after 32 S (T + 16) core cycles with
+  ``pcie_rq_tready`` high, for a stream that still reads ``STATUS.ERROR`` 1.
+- The clock skew is measured over every sink, the SRAM clock pins included.
+- Every hand-off view is rebuilt from the new layout, and views of different
+  layouts must not be mixed in one top. Hold inside the block has at least
+  +6.4 ps at SHIFT FF and +6.5 ps at FULL FF by the block's sign-off, and
+  the top should still time SHIFT and the fast corner flat.
 
 Release 1.2
 -----------

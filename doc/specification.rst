@@ -549,7 +549,7 @@ Spare cells
 Spare cells are placed for metal-only ECOs, so that a late fix changes wires
 and vias but no base layer. They are added by the layout after global
 placement and before scan stitching and the clock tree, so the synthesized
-cell count (72,489 cells at S = 6) does not include them. The layout adds 768
+cell count (70,327 cells at S = 6, record r12) does not include them. The layout adds 768
 spare cells: 50 islands on a grid over the standard-cell area and one small
 group for each half of the east edge.
 
@@ -657,7 +657,8 @@ the 104 flops made the main tree's placement estimate 10 ps faster, the east
 branch then got no delay buffer, and the routed core skew came to 82 ps.
 The scan stage stitches them into the
 chains like any other scan flop, and the chains stay within their length
-balance (1,461 to 1,506 flops in release 2.0's recording run, record r11). A fix that uses a spare flop therefore keeps
+balance (1,461 to 1,508 flops in the recording run of record r12). A fix that
+uses a spare flop therefore keeps
 the chains and the tree as they are.
 
 Names
@@ -674,14 +675,14 @@ from 0 within the island, for example ``spare_07_nand2_1`` and
 Utilization
 ~~~~~~~~~~~
 
-The spares take 98 um2, 0.25% of the core of 39,591 um2. In release 2.0's
-recording run (record r11) the floorplan and scan check gave:
+The spares take 98 um2, 0.25% of the core of 39,591 um2. In the recording
+run of record r12 the floorplan and scan check gave:
 
 =========================  =============  ================
 Cells and macros           With spares    Without spares
 =========================  =============  ================
 Clock tree stage           57.6%          57.4%
-Final layout               58.5%          58.2%
+Final layout               58.6%          58.4%
 =========================  =============  ================
 
 The floorplan and scan check counts the spares on the clock tree stage and on

@@ -9,28 +9,29 @@ write-pointer post. It is one flat ASAP7 block with ten SRAM macros, a 1.0
 GHz core clock and two rate modes (FULL: PCIe Gen5 and 25G links, HALF: Gen4
 and 10G links), plus SHIFT for scan.
 
-![Routed layout of release 2.0, spare cells marked](runs/pictures/r11_spares.png)
+![Routed layout of the recording run on 3f92f9a, spare cells marked](runs/pictures/r12_spares.png)
 
-**Status: release 2.0 (`09f53c8`) is signed off.** Its release run on a
-clean checkout of `09f53c8` gave SIGNOFF PASS (29 checks passed, the record
-check among them), with every own check passing, on the same layout as its
-recording run on `fa02ab2` (SIGNOFF PASS, 28 checks). Its hand-off views are
-built and checked. Release 2.0's RTL is frozen at `0e5cd08` (release 1.2's
-idle flush in the source and review case 34 fixed at its cause). Its outline,
-pins and pin order are release 1.2's (the LEF's 1,213 pin blocks equal
-release 1.2's), and it adds 768 spare cells for metal-only ECOs (record
-r11). FULL setup (+5.7 ps) and east output setup (+13.0 ps) are thinner than
-release 1.2's; the Open list and record r11 say why.
+**Status: signed off at `3f92f9a`.** The RTL after release 2.0 mends three
+defects (one-beat fragments of one stream stalled the west port at
+`NUM_STREAMS` 9 to 12, a stream that had lost all four read tags stopped
+every stream, and ring setup written during a stream's drain was taken), and
+the clock report takes the skew over every sink, SRAM clock pins included.
+The layout was built again with release 2.0's flow, outline and pins. The
+recording run on a clean checkout of `3f92f9a` gave SIGNOFF PASS (28 checks
+passed) with every own check passing, and the hand-off views were built and
+checked on its layout (record r12). FULL setup (+2.8 ps) and east output
+setup (+2.8 ps) are thinner than release 2.0's; the Open list says why.
+Release 2.0 (`09f53c8`) remains the last release.
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
-scan, power, the hand-off views and what release 2.0 changes for the top)
-are the Dundalk-DMA integration notes in `doc/`.
+scan, power, the hand-off views and what changes for the top) are the
+Dundalk-DMA integration notes in `doc/`.
 
 ## Releases
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
-| 2.0 | `09f53c8` (RTL frozen at `0e5cd08`) | New base: release 1.2's function in the RTL, case 34 fixed, spare cells, layout built again (record r11) | `git checkout 09f53c8`, then `make signoff`; later commits change documents and records, and `524ec78` the SHIFT hold round's script with a byte-identical layout (record r11) |
+| 2.0 | `09f53c8` (RTL frozen at `0e5cd08`) | New base: release 1.2's function in the RTL, case 34 fixed, spare cells, layout built again (record r11) | `git checkout 09f53c8`, then `make signoff`; `524ec78` changed the SHIFT hold round's script with a byte-identical layout (record r11), and the commits after `01c8a1a` change the RTL (record r12) |
 | 1.2 | `9f54626` | Idle flush as a functional ECO on release 1.1's layout (record r10) | `git checkout 9f54626`, then `make signoff` (builds release 1.1's layout, applies the ECO) |
 | 1.1 | `110ad5d` | East port budgets from the clock pins (record r09) | `git checkout 110ad5d`, then `make signoff` |
 | 1.0 | `8d73367` | First release (records r07 and r08) | `git checkout 8d73367`, then `make signoff` |
@@ -40,42 +41,43 @@ Each release is rebuilt from a clean checkout of its commit with an empty
 
 ## Targets and results
 
-The figures come from record r11: the sign-off figures from the recording
-run on a clean checkout of `fa02ab2` (SIGNOFF PASS), the other rows from the
+The figures come from record r12: the sign-off figures from the recording
+run on a clean checkout of `3f92f9a` (SIGNOFF PASS), the other rows from the
 project's own checks in that run, unless the row says otherwise. Release
-1.2's figures are in record r10.
+2.0's figures are in record r11.
 
-| Target | Limit | Measured (r11, recording run on `fa02ab2`) |
+| Target | Limit | Measured (r12, recording run on `3f92f9a`) |
 |---|---|---|
-| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +5.7 ps (SS, an east input), worst hold +2.8 ps (HALF FF), SHIFT FF hold +4.0 ps |
-| East outputs, setup from the clock pin (FULL, SS) | >= 0 | +13.0 ps (`pcie_cpl_tready`); HALF +329.4 ps |
+| Setup, hold, gating and pulse width, FULL, HALF, SHIFT at SS, TT and FF, extracted | >= 0 | pass, 66 of 66 items; FULL setup +2.8 ps (SS, an east input), worst hold +5.7 ps (FULL and HALF FF, an APB input), +6.5 ps between registers at FULL FF and +6.4 ps at SHIFT FF |
+| East outputs, setup from the clock pin (FULL, SS) | >= 0 | +2.8 ps (`pcie_cpl_tready`); HALF +327.8 ps |
 | Slew and capacitance at every pin | Liberty limits (0.32 ns slew) | pass, 19 of 19 items |
-| Skew, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 72.3 ps core in FULL, 72.2 ps in HALF, 33.7 ps in SHIFT; 21.4 ps detector |
-| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 302.1 ps worst (core, SHIFT) |
-| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | all 395 within; least margin +18.2 ps FULL, +333.0 ps HALF |
-| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | 57.1 ps SS, 53.7 ps TT, 52.3 ps FF |
+| Skew over every sink, registers and SRAM clock pins, core and detector domains, slow corner, every mode (the specification, Clock trees) | <= 80 ps | 68.3 ps core in FULL, 68.2 ps in HALF, 74.4 ps in SHIFT; 63.9 ps detector in FULL and SHIFT, 61.7 ps in HALF |
+| Insertion from each clock pin through its mux, slow corner, every mode | <= 350 ps | 305.2 ps worst (core, SHIFT) |
+| East output registers' insertion against 320 ps less each register's own output path (FULL) | within each limit | all 395 within; least margin +5.6 ps FULL, +331.2 ps HALF |
+| Clock slew at every pin of the clock network | 75 ps SS, 60 ps TT and FF | 59.4 ps SS, 52.5 ps TT, 51.0 ps FF |
 | Switch simulation on the routed netlist | no phase under half the faster period, byte-exact rings | pass |
-| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,461 to 1,506 flops, clocks parked 0 and 1 |
+| Scan shift on the routed netlist, clocks parked low and high | every chain flushes | 16 chains of 1,461 to 1,508 flops, clocks parked 0 and 1 |
 | Four-state reset simulation, RTL and routed netlist | no control output unknown after reset | pass on both |
-| SLVT share | <= 25% | 6.1% of 81,258 cells |
+| SLVT share | <= 25% | 6.6% of 81,893 cells |
 | Utilization after placement (floorplan check) | <= 66% | 57.6% with spares, 57.4% without |
-| Spare cells, counted on the final layout | as planned | 52 of 52 islands, 768 cells, 104 spare scan flops (84 core, 16 detector, 4 APB) |
+| Spare cells, counted on the final layout | as planned | 52 of 52 islands, 768 cells |
 | Static IR drop per rail | <= 2% | 1.58% worst rail (VSS), 1.24% VDD |
-| Power on the workload run (TT) | reported | 107.9 mW |
+| Power on the workload run (TT) | reported | 107.0 mW |
 | DRC, LVS, routing | 0 | 0 violations, 0 router violations, LVS pass |
-| Equivalence, final netlist against synthesis and against the RTL | equal | pass (sign-off's equiv and rtl); the spare flops raised no objection |
+| Equivalence, final netlist against synthesis and against the RTL | equal | pass (sign-off's equiv and rtl) |
 | LEF pins against release 1.2's | equal | equal, 1,213 pin blocks (`make handoff` on the recording run's layout) |
 | Request beats per 1000 core cycles | >= 1000 | 1000 |
+| One stream of one-beat fragments, every `NUM_STREAMS` from 7 to 12 (`make bench-streams`) | no west stall | pass at 7 to 12 (S = 6 in the bench's `short`) |
 | Die area (goal of the frozen outline) | <= 40,469 um2 | 40,467 um2 |
-| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 70,410 synthesized (sign-off's count; 70,420 by the synthesis report), 81,258 placed with the 768 spares |
-| Bench run time, twelve runs | < 40 s | 9.5 s (sign-off's bench check, 20 of 20, `rtl_simulation_s`, beside other runs) |
+| Cells, buffers and ties aside (planned about 52,000) | ceiling 104,000 | 70,327 synthesized (sign-off's count), 81,893 placed with the 768 spares |
+| Bench run time, twelve runs | < 40 s | 13.9 s (sign-off's bench check, 20 of 20, `rtl_simulation_s`, beside other runs) |
 | Mutants caught, all modules and control logic | >= 85%, >= 70% | 29 of 30, 20 of 20 |
-| Line and branch coverage | >= 90% | 98.96%, 98.33% |
+| Line and branch coverage | >= 90% | 98.98%, 98.34% |
 
-Margins against release 1.2: hold (+2.8 ps) and core skew (72.3 against
-72.9 ps) are no thinner; FULL setup (+5.7 against +8.1 ps) and east output
-setup (+13.0 against +13.2 ps) are, and record r11 (Margins against release
-1.2) gives why.
+Margins against release 2.0: hold is wider (+5.7 against +2.8 ps), core
+skew over every sink is 68.3 ps against 72.3 ps over registers, and FULL
+setup (+2.8 against +5.7 ps) and east output setup (+2.8 against +13.0 ps)
+are thinner; record r12 (Layout) gives why.
 
 The mux combining gates have clock-gating checks in FULL and HALF at SS, TT
 and FF (the AND2 of each functional leg of the core and detector muxes and of
@@ -88,61 +90,69 @@ specification, Modes).
 Closed:
 
 - Specification, interface note, review table and integration notes
-  (`doc/`), with the cases of every review, those of release 2.0 among them
-  (the review table, rows 37 to 45).
+  (`doc/`), with the cases of every review and those found in release 2.0
+  (the review table, rows 46 to 50).
 - Two Murphi models of the write engine's ring and descriptor protocol
   (`make model`, outside CI).
-- RTL of every unit at full size with `NUM_STREAMS` = 6: release 1.2's idle
-  flush in the source, and review case 34 fixed at its cause (a re-arm ends
-  only once the block builder's discard has reached the stream buffer, the
-  stream's fragments are dropped and counted meanwhile, and the sequence
-  number follows the last posted block). The testbench with twelve runs,
-  the lost-block cases among them, each of which fails on release 1.2's
-  RTL, coverage and mutants.
+- RTL of every unit at full size with `NUM_STREAMS` = 6, legal from 6 to 12.
+  After release 2.0: the table-window guard counts a close only for a first
+  beat that closes the open block, a stream with four stale read tags is
+  refused at admission and, with data waiting, enters error past the
+  time-out, and ring setup is refused until a disabled stream has drained
+  (record r12). The testbench with twelve runs and `make bench-streams`
+  (the `short` run at 7 to 12 streams), each new case failing on release
+  2.0's RTL, coverage and mutants.
 - Constraints for FULL, HALF and SHIFT, the east port from the clock pins,
   synthesis, 16 scan chains stitched again by clock leaf after the tree, the
   east port registers on an early branch delayed by head sizes, spare-cell
   islands for metal-only ECOs, hold repair from global routing on with one
   process per mode on extracted wires, the routing stage's scripted fixes,
   and a routed, filled layout and GDS.
-- Release 2.0's recording run on a clean checkout of `fa02ab2` (SIGNOFF
-  PASS, 28 checks passed, every own check passed), its release run on a clean
-  checkout of `09f53c8` (SIGNOFF PASS, 29 checks passed, every own check
-  passed, the same final DEF and netlist) and CI on a clean clone of
-  `fa02ab2`. The earlier recording run on `434e251` failed the die-area goal
-  alone, because the outline was sized again (record r11).
-- Release 2.0's hand-off on the recording run's layout: GDS, both netlists
-  (supply check), SPEF, SDC per mode (within 2 ps of sign-off), LEF (its
+- The recording run on a clean checkout of `3f92f9a` (SIGNOFF PASS, 28
+  checks passed, every own check passed) and CI on a clean clone of
+  `3f92f9a` (record r12).
+- The hand-off on that run's layout: GDS, both netlists (supply check,
+  197,525 cells), SPEF, SDC per mode (within 2 ps of sign-off), LEF (its
   pins equal release 1.2's), the six Liberty views (within 5 ps of flat
-  timing) and the east arcs, each check also seen to fail on its damaged
-  input (record r11, Hand-off).
+  timing, each written by a timer run that loads its own corner alone) and
+  the east arcs (`pcie_cpl_tready` 293.2 ps against 320 in the FULL slow
+  view), each check also seen to fail on its damaged input (record r12,
+  Hand-off).
 - Own checks, each seen to fail on a bad input: floorplan and spare count
   (fails with an island removed), scan shift (clocks parked low and high),
   four-state reset, rate switch on the routed netlist, SLVT share, clock
-  skew, insertion, east register insertion and clock slew, the hold-buffer
-  report by class (fails on a netlist without its first buffer),
-  equivalence of the tree stage's netlist with the RTL, and the LEF pin
-  comparison with release 1.2 (fails on a moved pin).
-- Releases 1.0 to 1.2 stay buildable from their commits (Releases above).
+  skew over every sink, insertion, east register insertion and clock slew,
+  the hold-buffer report by class (fails on a netlist without its first
+  buffer), equivalence of the tree stage's netlist with the RTL, the LEF pin
+  comparison with release 1.2 (fails on a moved pin), and the one-stream
+  rate at 7 to 12 streams (fails at 9 to 12 on release 2.0's RTL).
+- Releases 1.0 to 2.0 stay buildable from their commits (Releases above).
 
 Open:
 
-- Setup is thinner on the east inputs than in release 1.2: +5.7 ps at FULL
-  SS on one chain (`pcie_cpl_tdata[121]` to `u_wreng.u_cpl.data_q[97]`),
-  against +8.1 ps. That chain keeps +29.0 ps of hold in HALF, so it holds
-  more delay than hold needs, but the layout tool's timer reads it at -4.5 ps
-  of setup and the route fixes hold every east input chain, so no stage
-  trims it (record r11, Margins against release 1.2).
-- East output setup from the pin is +13.0 ps, 0.2 ps under release 1.2's
-  +13.2 ps, on the tree built again; it was not worked on.
-- Hold inside the block is +4.0 ps at SHIFT FF and +6.2 ps at FULL FF on
-  register paths (record r11, recording run on `fa02ab2`). A top's flat timing can read hold inside a block a few ps
+- Setup is thinner than in release 2.0: +2.8 ps at FULL SS on an east input
+  (`pcie_cpl_tdata[150]` to `u_wreng.u_cpl.data_q[114]`, the same kind of
+  hold chain as release 2.0's +5.7 ps), and +2.8 ps on the east output
+  `pcie_cpl_tready` against +13.0 ps. The main core tree's latest register
+  came about 10 ps later (290.8 against 281.0 ps), the east branch, held
+  within the skew limit of it, followed, and the output budget pays for it
+  (record r12, Layout). It was not worked on in this round.
+- The flow's timing report and the hold rounds run on the layout tool's
+  timer, which reads the east input chains about 6 ps worse than sign-off
+  (-3.3 ps against +2.8 ps on this layout), so the route fixes hold every
+  east input chain and no stage trims them.
+- Hold inside the block is +6.4 ps at SHIFT FF and +6.5 ps at FULL FF on
+  register paths. A top's flat timing can read hold inside a block a few ps
   worse than the block alone; the integration notes ask the top to time
   SHIFT and FF hold flat.
-- The flow's timing report and the hold rounds run on the layout tool's
-  timer, which disagrees with sign-off on the east inputs as above; the HALF
-  round on extracted wires added no cell, though sign-off read an east input
-  0.7 ps short in HALF before the route fixes held the chains.
+- The old table-window guard could also open a block over an unread table at
+  12 streams with east stalls, seen only with an assertion in a scratch
+  harness; no bench case reaches it (review case 46).
+- The completion-latency figure behind the rates (500 core cycles), the idle
+  flush's closing time and the rate change's step 2 bound were measured in
+  scratch simulations on release 2.0's RTL; step 2's bound was not run in
+  HALF, with other values of `TIMEOUT` or with chains of more than two
+  streams, and review case 50 has no bench case (record r12).
 - The idle count runs while the block builder is stalled, so an east stall
   longer than the window flushes every open block (review case 36, as
   specified and stated in the interface note).
@@ -152,9 +162,7 @@ Open:
   depths (3 detector and 5 to 6 core cycles in, 21 core cycles out), so a
   change of those paths fails them on a correct design.
 - One mutant survives, the re-arm position constant in the block builder,
-  which no input sequence can show at a port (Testbench, Mutants). The
-  sign-off command's draw put no mutant in release 2.0's new logic; eight
-  broken copies of it were run instead, and each fails the bench (record r11).
+  which no input sequence can show at a port (Testbench, Mutants).
 - The spare islands went where the cells are densest, which turned out to be
   the stream buffer and the realigner rather than the block builder, write
   engine and registers that the plan named.
@@ -173,13 +181,14 @@ Open:
 
 ## RTL freeze
 
-The RTL of release 2.0 is frozen at commit `0e5cd08`, with `NUM_STREAMS` = 6
-and 70,420 synthesized cells by the synthesis report (70,410 by the sign-off
-command's count, record r11). Later commits change the testbench, flow and
-documents only. The outline is release 1.2's: a core of 168.16 x 235.44 um
-(39,592 um2) in a die of 170.32 x 237.60 um. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+The RTL is frozen at commit `e1e4454`, with `NUM_STREAMS` = 6 and 70,327
+synthesized cells by the sign-off command's count (record r12); the commits
+up to the recording run's `3f92f9a` change the bench, the Makefile and
+documents. Release
+2.0's RTL was frozen at `0e5cd08`. The outline is release 1.2's: a core of
+168.16 x 235.44 um (39,592 um2) in a die of 170.32 x 237.60 um. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Use
 
@@ -189,17 +198,18 @@ floorplan, placement with the spare cells, scan stitching and the clock
 tree, the floorplan check (and its run on a damaged copy, which must fail),
 the scan shift simulation and the equivalence check on the tree stage's
 netlist, and the sign-off command's early checks on the placed database.
-On a clean clone of `fa02ab2` with an empty `HOME` it took 23 minutes with
-6 threads, beside the recording run (record r11). A whole sign-off run took
-about 2 hours on 8 threads (125 minutes for the recording run on `fa02ab2`),
-most of it in the exceptions audit, which runs one thread a mode.
+It also runs `make bench-streams`. On a clean clone of `3f92f9a` with an
+empty `HOME` it took 31 minutes with 4 threads, beside the recording run
+(record r12). A whole sign-off run took 2 to 3 hours on 8 threads (167
+minutes for the recording run on `3f92f9a`, on a loaded machine), most of it
+in the exceptions audit, which runs one thread a mode.
 
 | Target | What it does |
 |---|---|
 | `make synth` | Synthesis at the slow corner |
 | `make floorplan pdn place scan cts route route-fixes final` | The layout stages, a database each in `build/layout`; `route` runs the hold rounds on extracted wires one mode a process |
 | `make timing`, `make clock-report` | Slack per mode, insertion and skew per domain |
-| `make own-checks` | Scan shift, four-state reset, switch, SLVT, clock, floorplan and spare checks and the hold-buffer report, each with its failing-input run |
+| `make own-checks` | Scan shift, four-state reset, switch, SLVT, clock, floorplan and spare checks, the hold-buffer report, each with its failing-input run, and `bench-streams` |
 | `make signoff` | The whole sign-off run, then `own-checks` (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty views in `build/handoff`, each checked; the LEF's pins against release 1.2's |
 | `make model` | The protocol models (needs the Debian package rumur) |
