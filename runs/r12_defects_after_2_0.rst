@@ -252,3 +252,11 @@ Not run or not checked
 - The old guard's window overflow and review case 50 have no bench case.
 - The figures behind the documents come from scratch harnesses that are not
   in the repository.
+- After the recording run, the four-tags-lost case of ``errors`` waits for
+  the other streams through the park case's shared step instead of a copy of
+  it, with the same 10 us bound. The bench passed 20 of 20 in an ``--only
+  bench`` run on that commit, and ``errors`` on release 2.0's RTL (with the
+  park case taken out, which fails first) still fails: ``four tags lost:
+  det_tready low for the last 7082 detector cycles, 4 fragments unsent 10020
+  ns after they were queued, 3 posts of the other streams since``. The
+  mutation and coverage checks were not run again on it.

@@ -139,7 +139,7 @@ Open:
   (record r12, Layout). It was not worked on in this round.
 - The flow's timing report and the hold rounds run on the layout tool's
   timer, which reads the east input chains about 6 ps worse than sign-off
-  (-3.3 ps against +2.8 ps on this layout), so the route fixes hold every
+  (-3.3 ps against +2.8 ps on the layout of record r12), so the route fixes hold every
   east input chain and no stage trims them.
 - Hold inside the block is +6.4 ps at SHIFT FF and +6.5 ps at FULL FF on
   register paths. A top's flat timing can read hold inside a block a few ps
