@@ -137,6 +137,7 @@ module dundalk_dma
   logic [2:0]           rd_beat;
   logic [255:0]         rd_data;
   logic [S-1:0]         stream_idle;
+  logic [S-1:0]         stream_open_only;
   logic [S-1:0]         stream_discard;
   logic [S-1:0]         stream_close;
   logic [S-1:0]         close_sent;
@@ -366,6 +367,7 @@ module dundalk_dma
     .rd_beat(rd_beat),
     .rd_data(rd_data),
     .stream_idle(stream_idle),
+    .stream_open_only(stream_open_only),
     .stream_discard(stream_discard),
     .stream_close(stream_close)
   );
@@ -401,6 +403,7 @@ module dundalk_dma
     .rd_beat(rd_beat),
     .rd_data(rd_data),
     .stream_idle(stream_idle),
+    .stream_open_only(stream_open_only),
     .stream_discard(stream_discard),
     .close_sent(close_sent),
     .close_landed(stream_close),

@@ -91,7 +91,8 @@ module dundalk_regs_core
 
   // RING SETUP ANSWER
   // Bit 0 of the answer lets the APB side take the write. The core samples no ring setup of a
-  // disabled stream that has drained, and none of a stream in error once its discard is done.
+  // disabled stream that has drained, and none of a stream in error once its closed slots are
+  // drained. The open slot of such a stream waits for the re-arm's discard.
   assign setup_free = stream_drained & (stream_err | ~front_busy);
 
   // READ DATA

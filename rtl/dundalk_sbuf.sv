@@ -46,6 +46,7 @@ module dundalk_sbuf
   input  logic [2:0]                    rd_beat,
   output logic [255:0]                  rd_data,
   output logic [NUM_STREAMS-1:0]        stream_idle,
+  output logic [NUM_STREAMS-1:0]        stream_open_only, // its one slot is the open slot
   output logic [NUM_STREAMS-1:0]        stream_discard, // a re-arm's discard reaches the stream
   output logic [NUM_STREAMS-1:0]        stream_close    // a block close reaches the stream
 );
@@ -402,6 +403,7 @@ module dundalk_sbuf
   always_comb begin
     for (int s = 0; s < S; s++) begin
       stream_idle[s] = queue_count_q[s] == 6'd0;
+      stream_open_only[s] = (queue_count_q[s] == 6'd1) & open_q[s];
       stream_discard[s] = stream_here[s] & is_discard;
       stream_close[s] = stream_here[s] & is_close;
     end

@@ -12,6 +12,7 @@ module dundalk_wreng_stream
   input  logic [3:0]  ring_log2,
   input  logic        rearm_req,
   input  logic        idle,          // no slot of the stream in the stream buffer
+  input  logic        open_only,     // its one slot in the stream buffer is the open slot
   input  logic        inflight,      // a request of the stream waits in the engine
   input  logic        discard,       // the block builder's re-arm discard reaches the stream buffer
   input  logic        close_sent,    // a block close leaves the block builder's front
@@ -52,7 +53,7 @@ module dundalk_wreng_stream
 
   // STATUS
   output logic        busy,          // in error or waiting to re-arm
-  output logic        tags_lost,     // every tag held by a read whose completion is discarded
+  output logic        tags_lost,     // every tag held by a stale read past the time-out
   output logic        drained,       // disabled, not re-arming, and nothing of it buffered or in flight
   output logic [1:0]  cause,
   output logic        err_pulse,
@@ -79,6 +80,7 @@ module dundalk_wreng_stream
   logic [TAGS-1:0]        tag_sent_q;
   logic [TAGS-1:0]        tag_stale_q;      // completion will be discarded
   logic [TAGS-1:0]        tag_aged_q;       // one time-out epoch has passed
+  logic [TAGS-1:0]        tag_lost_q;       // stale when its read would have expired
   logic [TAGS-1:0][1:0]   tag_group_q;
   logic                   err_pulse_q;
   logic                   evt_pulse_q;
@@ -276,6 +278,7 @@ module dundalk_wreng_stream
       tag_sent_q <= '0;
       tag_stale_q <= '0;
       tag_aged_q <= '0;
+      tag_lost_q <= '0;
       tag_group_q <= '0;
     end else begin
       for (int k = 0; k < TAGS; k++) begin
@@ -284,6 +287,7 @@ module dundalk_wreng_stream
           tag_sent_q[k] <= 1'b0;
           tag_stale_q[k] <= 1'b0;
           tag_aged_q[k] <= 1'b0;
+          tag_lost_q[k] <= 1'b0;
           tag_group_q[k] <= read_slot;
         end else begin
           if (read_sent && issue_tag == 2'(k)) begin
@@ -292,6 +296,9 @@ module dundalk_wreng_stream
           end
           if (epoch && tag_busy_q[k] && tag_sent_q[k]) begin
             tag_aged_q[k] <= 1'b1;
+          end
+          if (epoch && lapsed[k]) begin
+            tag_lost_q[k] <= 1'b1;
           end
           if (tag_busy_q[k] && (stale_all || (retire && tag_group_q[k] == base_q))) begin
             tag_stale_q[k] <= 1'b1;
@@ -305,11 +312,13 @@ module dundalk_wreng_stream
   end
 
   // The write engine samples no ring setup of such a stream. A stream in error reads and posts
-  // nothing, so for it this only waits for its discard.
-  assign drained = ~enable & ~rearm_q & idle & ~inflight & (closing_q == 4'd0);
+  // nothing, so for it this waits only for the drain of its closed slots. The open slot of its
+  // open block stays until the re-arm's discard.
+  assign drained = ~enable & ~rearm_q & ~inflight & (closing_q == 4'd0) & (idle | (err_q & open_only));
 
-  // A stream with four stale tags can read no descriptor until a late completion frees one.
-  assign tags_lost = &(tag_busy_q & tag_stale_q);
+  // A tag whose read is stale but still within the time-out will be freed by its completion, so
+  // only tags found stale at the epoch that would have expired them count as lost.
+  assign tags_lost = &(tag_busy_q & tag_lost_q);
 
   assign cause = cause_q;
   assign err_pulse = err_pulse_q;

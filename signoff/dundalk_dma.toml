@@ -107,7 +107,7 @@ reason = "FIFO sideband words, read only after the synchronized write pointer ha
 [[crossing]]
 scheme = "static"
 from = ["u_regs.g_stream[*].desc_hi_q", "u_regs.g_stream[*].desc_lo_q", "u_regs.g_stream[*].wptr_hi_q", "u_regs.g_stream[*].wptr_lo_q", "u_regs.g_stream[*].ring_log2_q"]
-reason = "ring setup, written only after the core has answered through the command handshake that the stream is disabled by its synchronized enable and drained, or in error with its discard done (other writes are refused); the core reads it for an enabled or draining stream only, and the registers that take it while it may change (ring room of a refused fragment, a parked stream's window restart, addresses picked up by a drain in error) are unused until the next synchronized enable"
+reason = "ring setup, written only after the core has answered through the command handshake that the stream is disabled by its synchronized enable and drained, or in error, not re-arming, with every slot but its open one drained (other writes are refused); the core reads it for an enabled, draining or re-arming stream only, and the registers that take it while it may change (ring room of a refused fragment, a parked stream's window restart, addresses picked up by a drain in error) are unused until the next synchronized enable"
 
 [[crossing]]
 scheme = "static"
