@@ -655,3 +655,42 @@ below fails on release 2.0's RTL.
      - Not covered by a test. A case in ``switch`` that re-arms a stream
        whose reads then fail, and checks that no request beat leaves
        during the hand-over, would cover it.
+
+Cases found after the release 2.0 repairs
+-----------------------------------------
+
+These cases were worked through the RTL of record r12 (``3f92f9a``) and its
+documents. Both were fixed at their cause in the RTL, and each test below
+fails on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 51
+     - A stream in error with a block open refused every ring-setup write
+       before ``CLEAR_ERROR``, since the open slot of its block stays in the
+       stream buffer until the re-arm's discard. Whether the write was taken
+       depended on that slot, which software cannot see, and a driver that
+       followed the interface note re-armed the stream onto its old ring.
+     - Serious
+     - For a stream in error that is not re-arming, the core's answer needs
+       only that the stream buffer holds no slot of it but its open slot
+       (the specification, Registers).
+     - ``ring_with_block_open`` in ``errors``, after a time-out and after a
+       failed completion
+   * - 52
+     - A stream disabled and enabled again, or re-armed with
+       ``CLEAR_ERROR | ENABLE``, while four of its reads were on their way
+       dropped every fragment until the completions came back, because a tag
+       counted as lost as soon as it went stale.
+     - Serious
+     - A stale tag counts as lost only from the epoch end at which its read
+       would have expired (the specification, Write engine).
+     - ``tags_stale_at_enable`` in ``errors``, both ways, and the two-round
+       case of ``short`` at S = 9 to 12 (``make bench-streams``)

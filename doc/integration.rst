@@ -468,20 +468,25 @@ again from scratch. For the top this means:
 Changes after release 2.0
 -------------------------
 
-The RTL after release 2.0 mends three defects, and the layout is built again
-with the same flow, ports, pins and outline (record r12). For the top:
+The RTL after release 2.0 mends five defects, and the layout is built again
+with the same flow, ports, pins and outline (records r12 and r13). For the
+top:
 
 - Ring setup. A write to ``RING_LOG2``, ``DESC_BASE`` or ``WPTR_ADDR`` after
   ``ENABLE`` 0 is refused with ``apb_pslverr`` until the stream has drained.
   Software that moves a stream to a new ring writes ``FLUSH`` and waits for
   ``STATUS[3]`` to read 0 and for the pointer post first. A stream in error
-  takes a new ring once disabled, before ``CLEAR_ERROR``. A ring-setup write
-  now holds ``apb_pready`` low for the crossing, as core registers do (the
-  interface note, Accesses that meet).
+  takes a new ring once disabled, before ``CLEAR_ERROR``, whether or not a
+  block of it is open. A ring-setup write now holds ``apb_pready`` low for
+  the crossing, as core registers do (the interface note, Accesses that
+  meet).
 - A stream that has lost all four read tags to reads that are never answered
-  has its fragments dropped and counted in ``DROP_COUNT``, and a stream in
-  that state that still holds data enters error with cause 2. The other
-  streams go on (the interface note, Error state).
+  and are past the time-out has its fragments dropped and counted in
+  ``DROP_COUNT``, and a stream with four such tags that still holds data
+  enters error with cause 2. The other streams go on. A stream that is
+  disabled and enabled again, or re-armed, while its reads are on their way
+  takes its fragments and writes them once a completion frees a tag (the
+  interface note, Error state).
 - One-beat fragments of one stream are taken at one per detector cycle at
   every ``NUM_STREAMS`` from 6 to 12.
 - Step 2 of the rate change also ends after 32 S (T + 16) core cycles with

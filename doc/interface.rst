@@ -410,8 +410,11 @@ ENABLE 0                                           until the stream has drained:
                                                    block or fragment of it is open and its
                                                    last pointer post has left. A stream in
                                                    error has drained once its buffered data
-                                                   is discarded, so it takes a new ring
-                                                   before ``CLEAR_ERROR``. A write that is
+                                                   is discarded, which does not wait for the
+                                                   east port. Data of its open block is
+                                                   discarded by the re-arm, so the stream
+                                                   takes a new ring before ``CLEAR_ERROR``,
+                                                   with a block open or not. A write that is
                                                    taken holds ``apb_pready`` low for the
                                                    crossing and applies to the stream's
                                                    next data. Positions go on from
@@ -481,10 +484,13 @@ post left it. A read that is never answered keeps its tag until
 ``pcie_rst_n``. Each stream has four tags, so a stream that has lost all four
 fetches no descriptor until one of those completions arrives or the next
 ``pcie_rst_n``. Meanwhile admission rule 1 drops its fragments, with
-``STATUS`` unchanged, so they never hold the stream buffer. Tags are also
-lost by a disable while the stream's reads are outstanding. A stream that
-then still has data to write, and whose four tags are all lost, enters error
-with cause 2 once those reads are past the time-out.
+``STATUS`` unchanged, so they never hold the stream buffer. A disable, or a
+``CLEAR_ERROR``, while the stream's reads are outstanding makes their
+completions stale. A stale read frees its tag when its completion arrives and
+counts as lost only once it is past the time-out, so a stream that is enabled
+again with reads on their way takes its fragments and writes them once a
+completion frees a tag. A stream that still has data to write, and whose four
+tags are all stale and past the time-out, enters error with cause 2.
 
 No beat that reaches the block builder after the error entry is written into
 the ring. The error entry of a failed completion is the core cycle after the

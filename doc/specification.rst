@@ -210,7 +210,7 @@ keeps a single group that is read once. A ring with fewer groups than the
 window reads its groups again, in ring order, until the window is full. A
 disabled stream keeps its window while it has data waiting to be written and
 clears it once none is left. Per group the engine keeps a filled bit, and per
-tag a busy, sent, stale and age bit and the group it fills.
+tag a busy, sent, stale, age and lost bit and the group it fills.
 
 The engine picks one request per cycle with a round-robin arbiter over the
 streams. A stream in error asks to drain its head slot, otherwise a stream asks
@@ -276,17 +276,20 @@ error. In the same cycle every busy tag of the stream is marked stale, and a
 fill of the stream in the holding register is abandoned. Stale tags stay busy
 until their completions arrive, or until ``pcie_rst_n``. Busy tags also go
 stale at ``CLEAR_ERROR`` and when a disabled stream has no slot and no request
-left. A stream whose four tags are all stale tells the front, which then
-drops its fragments at admission (rule 1). Such a stream can still hold
-slots, for example when it is disabled between two slots of an open fragment
-whose later beats then arrive. It enters error as for a time-out once all
-four tags are aged and an epoch ends, so that its slots are drained. In error
-the engine
-drains the stream's slots without sending them and sends no post. Per stream
-the engine also counts the pointer posts it has sent (16 bits, reset by
-``pcie_rst_n``), which is the number of the stream's next block. How a re-arm
-ends, and what the block builder does meanwhile, is given under Errors and
-re-arm below.
+left. A stale tag is marked lost at an epoch end that finds it aged, the one
+at which its read would have expired, and a new read clears the mark. A stale
+tag whose read is within the time-out is not lost, since its completion will
+free it. A stream whose four tags are all lost tells the front, which then
+drops its fragments at admission (rule 1). A stream with four stale tags can
+still hold slots, for example when it is disabled between two slots of an open
+fragment whose later beats then arrive, or when it is enabled again with four
+reads on their way and takes fragments. It enters error as for a time-out once
+all four tags are aged and an epoch ends, so that its slots are drained. In
+error the engine drains the stream's slots without sending them and sends no
+post. Per stream the engine also counts the pointer posts it has sent (16
+bits, reset by ``pcie_rst_n``), which is the number of the stream's next
+block. How a re-arm ends, and what the block builder does meanwhile, is given
+under Errors and re-arm below.
 
 Registers
 ~~~~~~~~~
@@ -300,8 +303,10 @@ synchronizers. A ring-setup write to a disabled stream crosses to the core as
 a request. The core waits for its synchronized enable to fall and answers
 whether the stream has drained (the write engine holds nothing of it and has
 no close of it on the way, and the front has no block or fragment of it open
-and no first beat of it due), or, for a stream in error, whether its discard
-is done. Only then does the APB flop take the write, and otherwise the write
+and no first beat of it due), or, for a stream in error that is not
+re-arming, whether the engine holds nothing of it, no close of it is on the
+way and the stream buffer holds no slot of it but its open slot, which waits
+for the re-arm's discard. Only then does the APB flop take the write, and otherwise the write
 is refused. The core samples ring setup only for an enabled stream or one
 that still has data, so it never sees the value change.
 Commands and reads of core values (``TIMEOUT``, ``RD_PTR``, ``FLUSH``,
