@@ -116,7 +116,10 @@ set core_tree_skew {}                ;# -max_skew N bounds the main trees' own s
 set core_root_gate OR3x4_ASAP7_75t_SL
 set gated_tree_options {}           ;# further options for the trees behind the clock gates
 set insertion_limit 350             ;# from each clock pin through its mux, ps
-set east_skew_target 80            ;# east branch's earliest register behind the main core tree's latest, ps, placement estimate
+# The routed core skew has come out up to 3.1 ps over the placement estimate
+# that this target is judged on, so the target keeps 6 ps of the 80 ps limit
+# in hand. Each step costs the east outputs as much setup.
+set east_skew_target 74            ;# east branch's earliest register behind the main core tree's latest, ps, placement estimate
 set east_delay_buffer BUFx4_ASAP7_75t_SL
 # East branch head sizes, strongest first. BUFx2 gave the branch's first
 # buffer 103 ps of slew at SS, over the 75 ps limit, so the list ends at BUFx5.
