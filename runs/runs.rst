@@ -37,6 +37,8 @@ r11  fa02ab2  recording, PASS         +5.7      +329.4    +388.3     0    +2.8  
 r11  09f53c8  release run, PASS       +5.7      +329.4    +388.3     0    +2.8   none      0     81,258       15,104       7,527
 r12  e1e4454  routed, slack pass      +2.8      +319.0    +389.6     0    +5.7   none      n/a   n/a          n/a          see record
 r12  3f92f9a  recording, PASS         +2.8      +319.0    +389.6     0    +5.7   none      0     81,893       15,148       7,953
+r13  1c4ea67  routed, clocks fail     +5.6      +327.6    +387.8     0    +1.9   none      n/a   n/a          n/a          see record
+r13  beb9dd3  recording, PASS         +3.2      +322.8    +388.2     0    +5.8   none      0     82,260       15,201       7,767
 ===  =======  ======================  ========  ========  =========  ===  =====  ========  ====  ===========  ===========  ============
 
 The DRC column gives router violations for r03 and r06 and the sign-off DRC
@@ -83,3 +85,12 @@ sign-off command; the recording run on a clean checkout of ``3f92f9a``
 built the same final DEF byte for byte and passed every check. Its hold
 buffers are counted by the hold-buffer report, as in r11. The verdict lines
 are in ``runs/r12_signoff_excerpts.txt``.
+
+r13 mends two defects of the RTL of r12. Its first row is the development
+build of the new RTL with r12's flow, timed by an ``--only`` run of the
+sign-off command, whose slack passed but whose own clock report read the
+core skew at 81.5 ps. Two more development layouts, with the east branch's
+skew target at 76 and 74 ps, are compared in the record. The recording run
+on a clean checkout of ``beb9dd3`` built the same final DEF as the 74 ps
+layout, byte for byte. The verdict lines are in
+``runs/r13_signoff_excerpts.txt``.

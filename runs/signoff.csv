@@ -5,19 +5,19 @@ dundalk_dma,bench_rq_beats_per_kcycle,1000
 dundalk_dma,bench_short_fragments_per_kcycle,781
 dundalk_dma,bench_sixteen_byte_fragments_per_kcycle,781
 dundalk_dma,bench_sixteen_byte_recovery_cycles,19
-dundalk_dma,cell_area_um2,15148.1
+dundalk_dma,cell_area_um2,15200.7
 dundalk_dma,core_area_um2,39590.6
 dundalk_dma,die_area_um2,40467.1
-dundalk_dma,excepted_endpoints,6242
+dundalk_dma,excepted_endpoints,6338
 dundalk_dma,exceptions,79
-dundalk_dma,hold_slack_ns,0.005726
+dundalk_dma,hold_slack_ns,0.005848
 dundalk_dma,max_delays_ns,17.383
 dundalk_dma,period_ns,1
-dundalk_dma,power_mw,106.951
-dundalk_dma,setup_slack_ns,0.002832
-dundalk_dma,synth_cells,70327
-dundalk_dma,timed_endpoints,149657
-dundalk_dma,wire_length_um,788143
+dundalk_dma,power_mw,107.82
+dundalk_dma,setup_slack_ns,0.003167
+dundalk_dma,synth_cells,70704
+dundalk_dma,timed_endpoints,149801
+dundalk_dma,wire_length_um,810493
 dundalk_dma_eco,bench_data_beats_per_kcycle,812
 dundalk_dma_eco,bench_det_beats_per_kcycle,1000
 dundalk_dma_eco,bench_rq_beats_per_kcycle,1000
