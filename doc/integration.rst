@@ -138,11 +138,12 @@ The 616 east port registers are clocked by an early branch of the core
 domain, taken from a copy of the core mux's OR3, so that the east port meets
 its budgets from the clock pins (next section). In FULL and HALF the branch
 leads the rest of the core tree by up to the skew limit. In SHIFT its scan
-input is delayed, so that it arrives at the core tree's mean. In release 2.0
-the branch is delayed by the strength of its head buffers and needs no delay
-buffer in FULL and HALF. Its 395 output registers reach the 320 ps budget
-with +5.6 ps to spare at least (FULL, ``u_wreng.u_cpl.ready_q``), and the
-core skew over every sink is 68.3 ps in FULL (record r12).
+input is delayed, so that it arrives at the core tree's mean. The branch is
+delayed by the strength of its head buffer (a BUFx5 on the layout of record
+r13) and needs no delay buffer in FULL and HALF. Its 395 output registers
+reach the 320 ps budget with +6.5 ps to spare at least (FULL,
+``u_wreng.u_cpl.ready_q``), and the core skew over every sink is 73.9 ps in
+FULL (record r13).
 
 Both clocks of a pair must run whenever the block runs, the deselected one
 included. A hand-over needs edges of both legs, because the old leg's enable
@@ -286,9 +287,9 @@ Scan
 ----
 
 The block has 16 scan chains, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The lengths below are those of the layout of record r12,
+``scan_out[i]``. The lengths below are those of the layout of record r13,
 from the chains report of the tree stage, where the chains are stitched again
-by clock leaf. They hold 23,986 flops, the idle-flush flops and the 104 spare flops
+by clock leaf. They hold 24,010 flops, the idle-flush flops and the 104 spare flops
 (the specification, Spare cells) among them. The clock muxes' enable flops
 and the reset synchronizers are not scanned.
 
@@ -296,17 +297,17 @@ and the reset synchronizers are not scanned.
 Chains                             Tree                             Length
 =================================  ===============================  ======
 0                                  Detector                         1,461
-1                                  Detector                         1,462
+2                                  Detector                         1,462
 5                                  Detector, then APB               1,462
-2, 7, 11                           Core                             1,507
-3, 4, 6, 8 to 10, 12 to 15         Core                             1,508
+1, 4, 8, 10, 13                    Core                             1,509
+3, 6, 7, 9, 11, 12, 14, 15         Core                             1,510
 =================================  ===============================  ======
 
 Chain 5 is the only chain that crosses trees. It passes from
-``u_ingest.g_side[1].entry_q[4]`` (detector tree) to
-``u_regs.apb_prdata[26]`` (APB tree) through the one lockup latch,
+``u_ingest.g_side[11].entry_q[24]`` (detector tree) to
+``u_regs.cmd_wdata_q[24]`` (APB tree) through the one lockup latch,
 ``scan_lockup_0``, which the detector tree clocks. The final DEF places the
-latch at (44.82, 11.88) um. The kit's scan flops have a QN output only, so
+latch at (45.09, 12.42) um. The kit's scan flops have a QN output only, so
 each link inverts, and the pattern tool must take the inversion from the
 netlist. The chains differ from release 1.2's, so the top's scan patterns
 must be generated from the netlist of the release it uses.
@@ -359,14 +360,14 @@ VSS    16     5.11, 55.11, 105.11, 155.11          43.8, 93.8, 143.8, 193.8  132
 =====  =====  ===================================  ========================  ===========
 
 The static drop is limited to 2% of the 0.7 V supply on each rail, for the
-block and the top together, since the drops add. Record r12 measured it
-with the workload's 107.0 mW:
+block and the top together, since the drops add. Record r13 measured it
+with the workload's 107.8 mW:
 
 =====  ========================  ========================
-Rail   Block (record r12)        Left to the top
+Rail   Block (record r13)        Left to the top
 =====  ========================  ========================
 VDD    1.24% (8.7 mV)            0.76% (5.3 mV)
-VSS    1.58% (11.0 mV)           0.42% (3.0 mV)
+VSS    1.74% (12.2 mV)           0.26% (1.8 mV)
 =====  ========================  ========================
 
 The worst drops sit at the ingest register files on the west side.
@@ -420,8 +421,8 @@ views were written from the constraints without the driving cell, so the
 top's driver is counted once. Each view is written by a timer run that loads
 its own corner alone, so that a fast view carries no slow delay that would
 hide a hold miss at the top: ``pcie_cpl_tready``'s clock-to-output reads
-293.2 ps in the FULL slow view and 197.4 ps in the FULL fast view (record
-r12). The SHIFT SDC must be read with a copy of
+292.2 ps in the FULL slow view and 188.7 ps in the FULL fast view (record
+r13). The SHIFT SDC must be read with a copy of
 the kit's sequential Liberty whose falling clock-gate arc has no condition on
 ``SE``, as sign-off does, because ``scan_en`` holds the ``SE`` pin of all clock
 gates at 1 and the gated registers are otherwise left untimed.
@@ -494,8 +495,9 @@ top:
 - The clock skew is measured over every sink, the SRAM clock pins included.
 - Every hand-off view is rebuilt from the new layout, and views of different
   layouts must not be mixed in one top. Hold inside the block has at least
-  +6.4 ps at SHIFT FF and +6.5 ps at FULL FF by the block's sign-off, and
-  the top should still time SHIFT and the fast corner flat.
+  +5.8 ps at SHIFT FF and +6.3 ps at FULL FF by the block's sign-off
+  (record r13), and the top should still time SHIFT and the fast corner
+  flat.
 
 Release 1.2
 -----------

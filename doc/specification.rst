@@ -554,7 +554,7 @@ Spare cells
 Spare cells are placed for metal-only ECOs, so that a late fix changes wires
 and vias but no base layer. They are added by the layout after global
 placement and before scan stitching and the clock tree, so the synthesized
-cell count (70,327 cells at S = 6, record r12) does not include them. The layout adds 768
+cell count (70,704 cells at S = 6, record r13) does not include them. The layout adds 768
 spare cells: 50 islands on a grid over the standard-cell area and one small
 group for each half of the east edge.
 
@@ -662,7 +662,7 @@ the 104 flops made the main tree's placement estimate 10 ps faster, the east
 branch then got no delay buffer, and the routed core skew came to 82 ps.
 The scan stage stitches them into the
 chains like any other scan flop, and the chains stay within their length
-balance (1,461 to 1,508 flops in the recording run of record r12). A fix that
+balance (1,461 to 1,510 flops in the recording run of record r13). A fix that
 uses a spare flop therefore keeps
 the chains and the tree as they are.
 
@@ -752,9 +752,11 @@ by the main tree:
   beside it drives the branch's own tree, which is built alone and not
   balanced against the main tree.
 - The branch may lead the main tree's latest register by no more than the
-  skew limit (Clock trees). Small buffers ahead of its head delay it when it
-  would lead by more, and every picosecond of that delay comes off the
-  output budget.
+  skew limit (Clock trees). Weaker head buffers, and small buffers ahead of
+  the head, delay it when it would lead by more, and every picosecond of
+  that delay comes off the output budget. The tree stage judges the lead on
+  placement estimates and holds it to 74 ps there, because the routed lead
+  has come out up to 3 ps longer than the estimate.
 - In SHIFT the ports count from the mean clock arrival, so the branch's lead
   would turn into hold delay on every east output, which its FULL budget
   cannot pay. The scan input of the OR3 copy therefore passes delay buffers
@@ -848,9 +850,9 @@ once, in one way, by the clock report and here:
 The core domain has two parts since release 1.1: the main tree and the east
 branch. In FULL and HALF its skew is the main tree's latest arrival less the
 branch's earliest, and the branch is held within the limit by its head
-delay. The main tree is built with a bound of 40 ps on its own skew, so that
-the tree builder does not spend skew on timing and move the latest register
-later. The same trees run all three modes: in HALF the Gen4 leg replaces the
+delay. The main tree is built without a bound on its own skew, because a
+bound of 40 ps made the tree builder move the whole tree about 35 ps later
+with no narrower spread. The same trees run all three modes: in HALF the Gen4 leg replaces the
 Gen5 leg ahead of the OR3s, and in SHIFT the scan leg does. The scan legs of
 the other trees and of the east branch are balanced to the core tree's mean,
 so that the skew and insertion limits hold in every mode.
