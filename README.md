@@ -103,8 +103,8 @@ Closed:
   (`make model`, outside CI).
 - RTL of every unit at full size with `NUM_STREAMS` = 6, legal from 6 to 12.
   After release 2.0: the table-window guard counts a close only for a first
-  beat that closes the open block, a stream with four stale read tags is
-  refused at admission and, with data waiting, enters error past the
+  beat that closes the open block, a stream whose four read tags are lost
+  is refused at admission and, with data waiting, enters error past the
   time-out, and ring setup is refused until a disabled stream has drained
   (record r12). A stream in error takes a new ring once only the open slot
   of its block is left, and a stale tag counts as lost only once its read is
