@@ -756,7 +756,7 @@ by the main tree:
   the head, delay it when it would lead by more, and every picosecond of
   that delay comes off the output budget. The tree stage judges the lead on
   placement estimates and holds it to 74 ps there, because the routed lead
-  has come out up to 3 ps longer than the estimate.
+  has come out up to 3.1 ps longer than the estimate.
 - In SHIFT the ports count from the mean clock arrival, so the branch's lead
   would turn into hold delay on every east output, which its FULL budget
   cannot pay. The scan input of the OR3 copy therefore passes delay buffers

@@ -92,5 +92,5 @@ sign-off command, whose slack passed but whose own clock report read the
 core skew at 81.5 ps. Two more development layouts, with the east branch's
 skew target at 76 and 74 ps, are compared in the record. The recording run
 on a clean checkout of ``beb9dd3`` built the same final DEF as the 74 ps
-layout, byte for byte. The verdict lines are in
-``runs/r13_signoff_excerpts.txt``.
+layout, byte for byte, and passed every check; its DRC column is the sign-off
+DRC check. The verdict lines are in ``runs/r13_signoff_excerpts.txt``.

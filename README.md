@@ -22,8 +22,8 @@ layout was built again with release 2.0's outline and pins and its flow,
 with the east clock branch's skew target lowered from 80 to 74 ps on
 placement estimates, so that the routed core skew stays under its limit. The
 recording run on a clean checkout of `beb9dd3` gave SIGNOFF PASS (28 checks
-passed) with every own check passing, and the hand-off views were built and checked
-on its layout (record r13). Release 2.0 (`09f53c8`) remains the last
+passed) with every own check passing, and the hand-off views were built and
+checked on its layout (record r13). Release 2.0 (`09f53c8`) remains the last
 release.
 
 The integration notes for the controller top (pins, clocks, resets, budgets,
@@ -151,7 +151,7 @@ Open:
   route fixes hold every east input chain and no stage trims them. Its hold
   on those inputs differs from sign-off's by up to 5 ps either way: a trial
   layout at a skew target of 76 ps read +5.2 ps after its HALF round and
-  +0.5 ps in sign-off.
+  +0.5 ps in sign-off (record r13, Layout).
 - Hold inside the block is +5.8 ps at SHIFT FF and +6.3 ps at FULL FF on
   register paths. A top's flat timing can read hold inside a block a few ps
   worse than the block alone; the integration notes ask the top to time
